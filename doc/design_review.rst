@@ -1,0 +1,99 @@
+=========================
+Narok-TAD Design Review
+=========================
+
+Before design work the plan in the Narok-TAD Specification was reviewed
+independently, from the requirements and the plan alone. Each finding below
+was shown with a concrete failing case and checked against the plan and the
+platform views, and the plan was fixed where a fix is given. Findings R1 to R9
+come from the first review and C1 to C6 from the second. Later work that
+changes the architecture is reviewed in the same way.
+
+
+1 Findings
+==========
+
+The findings are listed in the following table. A run named ``tb run
+test=NAME`` is a run of the testbench, and the placement and sign-off runs are
+those of the flow.
+
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none            | Covered by               |
++=====+==========================================+==========+====================================+==========================+
+| R1  | Two descriptors of one group in          | high     | N is forwarded at U from the U to  | ``tb run test=hazards``, |
+|     | consecutive cycles, with N = 10, both    |          | E3 registers and two history       | placement run (N loop)   |
+|     | wrote N = 11, because N came from a      |          | entries, baseline and band at E1   |                          |
+|     | history filled at A while the first was  |          | from the E1 to E3 registers and    |                          |
+|     | still in E1. Baseline writes reached the |          | three entries. The N update is a   |                          |
+|     | next three descriptors too late.         |          | third loop.                        |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R2  | Descriptors k-2 (group 9, bin 4) and k   | high     | Forwarding on whole 64-bit words   | ``tb run test=hazards``, |
+|     | (group 9, bin 5) share a word. The read  |          | matched on address. Every state    | macro model returning    |
+|     | of k meets the masked write of k-2 at    |          | history entry holds all four       | random data              |
+|     | one edge, and forwarding by counter had  |          | fields.                            |                          |
+|     | no source for bin 5.                     |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R3  | With W = 16, C closes group 12 and C+1   | high     | Each pending clear keeps a 16-bit  | ``tb run test=closes``,  |
+|     | and C+4 both fall in bin 7. Forced zero  |          | mask of counters written since the | ``tb run test=vectors``  |
+|     | made C+4 write 1 instead of 2, and the   |          | close. Zero is forced only outside |                          |
+|     | clear kept it.                           |          | it.                                |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R4  | After power-up from a random state no    | high     | Every clock gate is open while its | ``tb run test=resets``,  |
+|     | write strobe rises in reset, so the      |          | domain is in reset.                | sign-off run (random     |
+|     | gated window, seed and enable registers  |          |                                    | starts, four-state)      |
+|     | kept random values.                      |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R5  | W lowered from 1024 to 256 with a group  | high     | Close at N >= W. W is 16 to 65535, | ``tb run test=closes``,  |
+|     | at N = 600. A close at N = W never came  |          | and a smaller write ends with      | ``tb run test=apb``      |
+|     | again.                                   |          | PSLVERR.                           |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R6  | Each baseline write took one cycle from  | medium   | Writes ride free slots and take a  | ``tb run test=config``,  |
+|     | traffic. Eleven writes in 10,000 cycles  |          | cycle only after 1,024 cycles      | ``tb run test=workload`` |
+|     | gave a rate of 0.9989 against 0.999.     |          | without one. Cycles are counted    |                          |
+|     |                                          |          | from the first to the last         |                          |
+|     |                                          |          | transfer.                          |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R7  | The length-class lane under the notch    | high     | The lower band is split at         | placement run (lane      |
+|     | had about 4,200 um2 against 6,300 um2,   |          | mid-width between the source-port  | region density)          |
+|     | and reached 84% density after scan and   |          | and length-class lanes.            |                          |
+|     | routing growth.                          |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R8  | The limits bound signals to M7 but left  | low      | Top supply layer M7 in the limits. | sign-off run (routing,   |
+|     | the supply free to use M8 and M9, which  |          | IR is fed only at the crossings    | IR drop)                 |
+|     | are chip power.                          |          | with the chip M8 straps, about 20  |                          |
+|     |                                          |          | um for each net.                   |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R9  | The locked cell count of 98,000 is twice | medium   | None. The lock is a ceiling at     | placement run (cell      |
+|     | the planned 49,000, so a far larger      |          | twice the estimate, because        | count, utilisation)      |
+|     | netlist would pass.                      |          | synthesis settings move the count  |                          |
+|     |                                          |          | by half. The size is held by the   |                          |
+|     |                                          |          | cell count and the utilisation     |                          |
+|     |                                          |          | over the L.                        |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| C1  | An APB reset dropped the request of a    | high     | Abandoned request rule. The        | ``tb run test=resets``   |
+|     | BASELINE write still waiting for its     |          | operation completes without an     |                          |
+|     | slot. The next access raised req and was |          | acknowledge, and the core returns  |                          |
+|     | ended by the late acknowledge of that    |          | to idle first.                     |                          |
+|     | write.                                   |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| C2  | A window closed between the reads of     | medium   | REPORT_CAPTURE copies the whole    | ``tb run test=closes``   |
+|     | REPORT_GROUP_N and REPORT_S0, which then |          | report into holding registers in   |                          |
+|     | described different windows.             |          | one core cycle.                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| C3  | WINDOW reset to 0, so every descriptor   | high     | WINDOW resets to 0xFFFF.           | ``tb run test=resets``   |
+|     | waiting after initialisation closed a    |          |                                    |                          |
+|     | window, at four cycles each.             |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| C4  | A core reset after the acknowledge of a  | high     | The response registers have no     | ``tb run test=resets``   |
+|     | read cleared the response register, and  |          | reset and change only when a       |                          |
+|     | the read ended without error and with    |          | request is served.                 |                          |
+|     | data 0.                                  |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| C5  | With the two transport stages that the   | medium   | Depth = 7 + TRANSPORT_STAGES + 1,  | ``tb run test=closes``,  |
+|     | latency allows, nine clears can be       |          | with an assertion against          | assertion in every run   |
+|     | pending in a queue of eight.             |          | overflow.                          |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| C6  | STATUS was behind the bridge, so in core | medium   | STATUS is served in the apb_clk    | ``tb run test=resets``   |
+|     | reset and initialisation every read of   |          | domain from synchronised           |                          |
+|     | it ended with PSLVERR.                   |          | CORE_ACTIVE and CORE_READY.        |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
