@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards",
+      "+test=closes",
       "+test=config",
       "+test=apb",
       "+test=resets",
