@@ -58,10 +58,10 @@ those of the flow.
 |     | and reached 84% density after scan and   |          | and length-class lanes.            |                          |
 |     | routing growth.                          |          |                                    |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| R8  | The limits bound signals to M7 but left  | low      | Top supply layer M7 in the limits. | sign-off run (routing,   |
-|     | the supply free to use M8 and M9, which  |          | IR is fed only at the crossings    | IR drop)                 |
-|     | are chip power.                          |          | with the chip M8 straps, about 20  |                          |
-|     |                                          |          | um for each net.                   |                          |
+| R8  | The limits bound signals to M7 but left  | low      | Top supply layer M7 in the limits. | placement run (routing   |
+|     | the supply free to use M8 and M9, which  |          | IR is fed only at the crossings    | layers and grid in the   |
+|     | are chip power.                          |          | with the chip M8 straps, about 20  | floorplan check); the    |
+|     |                                          |          | um for each net.                   | sign-off run is open     |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
 | R9  | The locked cell count of 98,000 is twice | medium   | None. The lock is a ceiling at     | placement run (cell      |
 |     | the planned 49,000, so a far larger      |          | twice the estimate, because        | count, utilisation)      |

@@ -691,23 +691,30 @@ Notch                    71.1 x 59.2 um
 13.2 Figures from the first synthesis
 -------------------------------------
 
-The outline is recomputed from the measured figures and then frozen. The
-following table is filled from the first synthesis run, and until then it
-holds no figures.
+The outline was recomputed from the first synthesis at ``SEGMENTS`` = 64 by
+``scripts/size_outline.py``, which writes ``flow/outline.mk``. The measured
+figures are given in the following table. The cell count is below the estimate
+of 49,000, and the outline follows the measured area, so the block is smaller
+than the estimate of section 13.1.
 
-=======================================  ===============
+=======================================  ===========================
 Figure                                   First synthesis
-=======================================  ===============
-Standard-cell instances                  not yet run
-Standard-cell area (um2)                 not yet run
-Mean cell area a_cell (um2)              not yet run
-Flops on core_clk and on apb_clk         not yet run
-Cell area of lanes 0, 1 and 2 (um2)      not yet run
-A_L (um2)                                not yet run
-W x H (um)                               not yet run
-Notch (um)                               not yet run
-Chain length, core_clk and apb_clk       not yet run
-=======================================  ===============
+=======================================  ===========================
+Standard-cell instances                  38,478
+Standard-cell area (um2)                 5,333.2
+Mean cell area a_cell (um2)              0.139
+Flops on core_clk and on apb_clk         6,977 and 90
+Clock gates                              44
+Cell area of lanes 0, 1 and 2 (um2)      1,515, 1,520 and 1,517
+A_L (um2)                                14,849
+Core W x H (um)                          166.86 x 111.24
+Die W x H (um)                           171.18 x 115.56
+Notch (um)                               66.74 x 55.62
+Chain length, core_clk and apb_clk       464 to 465, and 80
+=======================================  ===========================
+
+The flop counts are those left after the floorplan's removal of dead logic.
+Fourteen synchroniser flops stay out of the chains.
 
 13.3 Regions
 ------------

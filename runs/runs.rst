@@ -1,0 +1,118 @@
+==================
+Narok-TAD Run Log
+==================
+
+Every flow run that decided something is listed below, with its stage, timing
+at the slow corner (SS, 0.63 V, 100 C, 889 ps, 27 ps setup uncertainty, 5%
+derate), hold at the fast corner, global-route overflow, DRC count and area.
+Placement figures use ideal clocks and placement parasitics unless stated.
+Records of the runs follow the table.
+
+1 Run table
+===========
+
+The runs are given in the following table. Area is standard-cell area without
+macros.
+
+=====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
+Run    Stage reached                   RTL         WNS (ps)  TNS (ns)    Hold (ps)   Overflow  DRC    Area (um2)
+=====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
+P1     Detailed placement              6752d04     -86.7     -24.0       not read    not run   -      not read
+P3     Detailed placement              6752d04     -58.4     -10.7       -8.3        not run   -      5,877
+P4     Detailed placement              6752d04     -37.7     -4.10       -8.8        0         -      5,855
+P4     Global route (trial)            6752d04     -57.0     -13.0       not read    0         -      5,855
+C4     Clock tree (trial)              6752d04     -357.1    -40.0       +4.25       -         -      6,261
+=====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
+
+P1 was timed again by a separate STA session on its database, since the flow's
+own report of that run was read with a broken constraint set (WNS -2,522.9 ps
+from the unswapped crossing exceptions). Area is the flow's design area less
+the 2,387.6 um2 of the nine macros, taps included. Hold of P3 and P4 is at the
+fast corner before the clock tree.
+
+The clock-tree trial C4 was run on P4 to exercise the hook. It is not a landed
+result, because the tree needs the fixes listed in its record.
+
+2 Records
+=========
+
+2.1 P1 to P4, first placements
+------------------------------
+
+The first placement, P1, missed by 86.7 ps. Its worst paths ran from the macro
+read data and the forwarding selects of the lanes into the clear queue, and a
+share of them crossed between lane regions because the placer spread the
+lanes' cells over the whole L. P3 added the region guidance of the plan (the
+upper arm for lane 0 and the two halves of the lower band for lanes 1 and 2)
+and the channel keep-outs between the count macros, which brought 99% of each
+lane's cells into its own region and the slack to -58.4 ps. P4 read the SDC
+again after the scan swap, because replacing each flop had dropped the
+crossing exceptions that named it, and those paths were then timed as
+ordinary paths. P4 also leaves ``scan_en`` free in the flow's SDC, so that
+its 7,000 loads are buffered (a held net is skipped by repair and had a slew
+of 65 ns).
+
+The report lines of P4 after detailed placement::
+
+    detailed place report_tns
+    tns max -4096.90
+    detailed place report_wns
+    wns max -37.67
+    Region density after placement
+      upper arm             2900 um2 used of     5568 um2,  52.1%
+      lower band left       2699 um2 used of     4640 um2,  58.2%
+      lower band right      2557 um2 used of     4640 um2,  55.1%
+
+139 of the 161 failing endpoints are in the clear queues. The path runs from
+``u_laneN/u_state_update/r_select_count`` through the N + 1 window compare,
+which decides a close, into the allocation of a clear-queue entry
+(``entry_group``, ``entry_mask``, ``entry_valid``), with 868 ps of arrival
+against 830 ps required. The fix is in the RTL: decide the close from the
+selected N before the increment and keep the allocation fan-out off the loop.
+
+A trial global route of P4 had no overflow::
+
+    M2              334715        115150           34.40%             0 /  0 /  0
+    M3              461736        124688           27.00%             0 /  0 /  0
+    M7              260510           945            0.36%             0 /  0 /  0
+    Total          2037156        324218           15.92%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 251588 um
+
+With global-route parasitics the setup slack fell to -57.0 ps (TNS -13.0 ns).
+
+The figures before and after are summarised in the following table.
+
+==================================  =========  =========  =========
+Figure                              P1         P3         P4
+==================================  =========  =========  =========
+WNS after detailed placement (ps)   -86.7      -58.4      -37.7
+TNS after detailed placement (ns)   -24.0      -10.7      -4.10
+Lane cells in own region            not read   96 to 99%  96 to 99.5%
+==================================  =========  =========  =========
+
+2.2 C4, clock tree trial
+------------------------
+
+The tree was built on P4 with the flow's hook, which reads the SDC again with
+the tree built and then repairs timing at both corners. Repair itself ended at
+-9.0 ps of setup and +4.25 ps of hold, but the stage's final report, which
+times every path group with the propagated tree, read -357.1 ps. Repair inserted 5,599
+hold buffers (10.5% of the cell area), most of them on scan-in paths between
+flops behind different clock gates and on the descriptor input flops, and took
+23 minutes. The final report showed 360 ps of skew between the macro tree and
+the register tree, and the gated branches arrived up to 115 ps later than the
+free registers that they talk to::
+
+    cts final report_wns
+    wns max -357.14
+    Startpoint: u_lane2/u_state_update/r_select_count[3]$_DFF_P_
+    Endpoint: u_lane2/u_clear_queue/entry_group[4][1]$_DFFE_PP_
+            -113.12   slack (VIOLATED)
+
+The causes are three. The macros are put on a tree of their own, which the plan
+avoids by joining their clock pins to the register tree after it is built. The
+tree builder balances the branches behind the 44 clock gates only coarsely
+against the free branches. The chains are stitched by location without regard
+to clock gate, so neighbouring scan flops on different gated branches need
+hold buffers. The next run joins the macro clock pins after the tree, orders
+each chain by clock gate, and builds the gated branches as listed clock nets.

@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# placement_picture.py
+# Placed cells coloured by block, as a PNG
+# ----------------------------------------------------------------------------
+
+# Run in KLayout: klayout -zz -rd def_file=IN.def -rd png_file=OUT.png -r scripts/placement_picture.py
+
+import os
+import pya
+
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_64x64.lef"]
+
+# Block of an instance by its name, with its colour
+GROUPS = [
+    ("macros",            None,                                              0x404040),
+    ("lane 0",            ("u_lane0/", "u_lane0."),                          0x1f77b4),
+    ("lane 1",            ("u_lane1/", "u_lane1."),                          0x2ca02c),
+    ("lane 2",            ("u_lane2/", "u_lane2."),                          0xd62728),
+    ("ingress and hash",  ("u_ingress/", "u_ingress.", "u_hash/", "u_hash."), 0xff7f0e),
+    ("register block",    ("u_core_regs/", "u_apb_slave/", "u_apb_reset_sync", "u_core_reset_sync"), 0x9467bd),
+    ("verdict",           ("u_verdict",),                                    0xe377c2),
+    ("taps",              ("TAP_", "PHY_"),                                  0xc8c8c8),
+    ("buffers and glue",  ("",),                                             0x8c564b),
+]
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", name) for name in lefs]
+config.read_lef_with_def = False
+config.instance_property_name = 1
+config.macro_resolution_mode = 1
+
+source = pya.Layout()
+source.read(def_file, options)
+top = source.top_cell()
+
+picture = pya.Layout()
+picture.dbu = source.dbu
+canvas = picture.create_cell("placement")
+layers = {name: picture.layer(index + 1, 0) for index, (name, _, _) in enumerate(GROUPS)}
+outline = picture.layer(100, 0)
+keepout = picture.layer(101, 0)
+pins = picture.layer(102, 0)
+
+
+def group_of(instance_name, cell):
+    if cell.name.startswith("fakeregfile"):
+        return "macros"
+    for name, prefixes, _ in GROUPS[1:]:
+        if any(instance_name.startswith(prefix) for prefix in prefixes):
+            return name
+    return GROUPS[-1][0]
+
+
+for instance in top.each_inst():
+    cell = source.cell(instance.cell_index)
+    if cell.name.startswith("VIA"):
+        continue
+    name = str(instance.property(1) or "").replace("\\", "")
+    canvas.shapes(layers[group_of(name, cell)]).insert(instance.bbox())
+
+canvas.shapes(outline).insert(top.bbox())
+for layer_index in source.layer_indexes():
+    info = source.get_info(layer_index)
+    text = info.name or ""
+    if text == "PLACEMENT_BLK":
+        canvas.shapes(keepout).insert(top.shapes(layer_index))
+    if text in ("M4.PIN", "M5.PIN"):
+        canvas.shapes(pins).insert(top.shapes(layer_index))
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.show_layout(picture, False)
+view.max_hier()
+
+
+def add_layer(layer, colour, frame, dither, width=1):
+    properties = pya.LayerPropertiesNode()
+    properties.source_layer_index = layer
+    properties.fill_color = colour
+    properties.frame_color = frame
+    properties.dither_pattern = dither
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
+
+
+view.clear_layers()
+for name, _, colour in GROUPS:
+    add_layer(layers[name], colour, colour, 0)
+add_layer(keepout, 0xffffff, 0x000000, 5, 2)
+add_layer(pins, 0x000000, 0x000000, 0, 2)
+add_layer(outline, 0xffffff, 0x000000, 1, 2)
+view.zoom_fit()
+view.save_image(png_file, 1600, 1100)
+print("placement picture: " + png_file)
