@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_splash -no_init -threads 8
 
 .PHONY: all synth outline floorplan place cts route final ci \
-        check-floorplan vt-mix picture early clean
+        check-floorplan vt-mix picture early loop-slack clean
 
 all: final
 
@@ -85,6 +85,11 @@ ci: check-floorplan
 	$(MAKE) vt-mix VT_STAGE=3_place
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
+
+# Setup slack of the count, N and S loops of each lane
+LOOP_STAGE ?= 3_place
+loop-slack:
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/loop_slack.tcl) LOOP_STAGE=$(LOOP_STAGE)
 
 # Placed cells coloured by block
 picture: place

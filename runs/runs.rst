@@ -70,6 +70,17 @@ which decides a close, into the allocation of a clear-queue entry
 against 830 ps required. The fix is in the RTL: decide the close from the
 selected N before the increment and keep the allocation fan-out off the loop.
 
+The three one-cycle loops of each lane keep ample slack on P4 (``make
+loop-slack``, placement parasitics), as the following table gives in ps.
+
+==========  ==========  ======  ======
+Lane        Count loop  N loop  S loop
+==========  ==========  ======  ======
+0           374.7       391.4   634.4
+1           379.7       427.1   681.2
+2           362.2       411.0   694.7
+==========  ==========  ======  ======
+
 A trial global route of P4 had no overflow::
 
     M2              334715        115150           34.40%             0 /  0 /  0
