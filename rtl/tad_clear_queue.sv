@@ -145,16 +145,22 @@ module tad_clear_queue (
   // Entry updates
   // ==========================================================================
 
+  // The free entry at the allocation pointer loads the group at U and clears
+  // its mask and state flag in every cycle, so that only the valid bit waits
+  // for the close, which is decided late in U.
+  //
   // A mark can land on an entry that retired after the lookup. That is
-  // harmless, because allocation clears the mask and the state flag, and no
-  // entry is allocated again within the five cycles from R to A.
+  // harmless, because the entry is cleared again before it is allocated, and
+  // no entry is allocated again within the five cycles from R to A.
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic free_here;
     logic allocate_here;
     logic retire_here;
     logic count_mark_here;
     logic state_mark_here;
 
+    assign free_here       = allocate_pointer == INDEX_BITS'(index) && !entry_valid[index];
     assign allocate_here   = allocate && allocate_pointer == INDEX_BITS'(index);
     assign retire_here     = retire && retire_pointer == INDEX_BITS'(index);
     assign count_mark_here = r_mark && r_mark_index == INDEX_BITS'(index);
@@ -171,13 +177,13 @@ module tad_clear_queue (
     end
 
     always_ff @(posedge clock) begin
-      if (allocate_here) begin
+      if (free_here) begin
         entry_group[index] <= allocate_group;
       end
     end
 
     always_ff @(posedge clock) begin
-      if (allocate_here) begin
+      if (free_here) begin
         entry_mask[index] <= '0;
       end else if (count_mark_here) begin
         entry_mask[index] <= entry_mask[index] | (16'd1 << update_bin);
@@ -185,7 +191,7 @@ module tad_clear_queue (
     end
 
     always_ff @(posedge clock) begin
-      if (allocate_here) begin
+      if (free_here) begin
         entry_state_written[index] <= 1'b0;
       end else if (state_mark_here) begin
         entry_state_written[index] <= 1'b1;

@@ -155,6 +155,7 @@ module tad_state_update (
   logic [15:0] count_source [6:1];
   logic [15:0] count_select;
   logic [15:0] count_new;
+  logic [15:0] window_less_one;
   logic        r_desc;
 
   assign count_source[1] = u_count;
@@ -173,7 +174,12 @@ module tad_state_update (
 
   assign r_desc    = r_kind == SLOT_DESC;
   assign count_new = count_select + {15'd0, r_desc};
-  assign close_now = r_valid && r_desc && count_new >= window;
+
+  // The close is decided from the selected N beside the add, not after it.
+  // N + 1 >= W is N >= W - 1, exact because W is at least 16 and a
+  // descriptor never selects N = 65535.
+  assign window_less_one = window - 16'd1;
+  assign close_now       = r_valid && r_desc && count_select >= window_less_one;
 
   // ==========================================================================
   // U register
