@@ -22,6 +22,7 @@ P3     Detailed placement              6752d04     -58.4     -10.7       -8.3   
 P4     Detailed placement              6752d04     -37.7     -4.10       -8.8        0         -      5,855
 P4     Global route (trial)            6752d04     -57.0     -13.0       not read    0         -      5,855
 C4     Clock tree (trial)              6752d04     -357.1    -40.0       +4.25       -         -      6,261
+P5     Detailed placement              82bce65     +0.7      0.0         -8.6        not run   -      5,861
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -101,7 +102,45 @@ TNS after detailed placement (ns)   -24.0      -10.7      -4.10
 Lane cells in own region            not read   96 to 99%  96 to 99.5%
 ==================================  =========  =========  =========
 
-2.2 C4, clock tree trial
+2.2 P5, close decided before the increment
+-------------------------------------------
+
+Every failing endpoint of P4 was driven by the close decision: the N select,
+the increment, the compare with W and then the allocation of a clear-queue
+entry, whose group, mask and flags (about 200 flops per lane) all waited for
+the close. The RTL of commit 82bce65 decides the close as N_sel >= W - 1
+before the increment, and the free entry at the allocation pointer loads its
+group and clears its mask on every cycle, so only its valid bit and the
+pointer wait for the close, which now drives about 26 flops per lane. The
+behaviour at the ports is unchanged, and all seven bench runs pass.
+
+The same flow settings then met setup at placement::
+
+    detailed place report_tns
+    tns max 0.00
+    detailed place report_wns
+    wns max 0.00
+    worst slack max 0.68
+
+The figures before and after are given in the following table.
+
+========================================  =========  =========
+Figure                                    P4         P5
+========================================  =========  =========
+WNS after detailed placement (ps)         -37.7      +0.7
+TNS after detailed placement (ns)         -4.10      0.0
+Hold at FF before the tree (ps)           -8.8       -8.6
+Synthesised cells, macros included       38,487     38,715
+Placed logic cells                        37,533     37,588
+Count loop slack, worst lane (ps)         362.2      400.2
+N loop slack, worst lane (ps)             391.4      247.5
+S loop slack, worst lane (ps)             634.4      656.5
+========================================  =========  =========
+
+The N loop lost slack because the window compare now hangs on the N select,
+which is still far from critical. Global routing of P5 has not been run.
+
+2.3 C4, clock tree trial
 ------------------------
 
 The tree was built on P4 with the flow's hook, which reads the SDC again with

@@ -10,35 +10,37 @@ ASAP7, targeted at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
 ![Placed narok_tad: lane 0 blue, lane 1 green, lane 2 red, ingress and hash orange, registers purple](doc/figures/narok_tad_placed.png)
 
-The picture is the placed database of run P4 (RTL of commit 6752d04): the L
+The picture is the placed database of run P5 (RTL of commit 82bce65): the L
 outline with the parser's notch in the upper right, the three lanes in their
 regions and their macros on the outer core edges.
 
 ## Status
 
-The design is **not signed off**. It has landed through detailed placement. The
-clock tree, routing, GDS and the whole sign-off run are open, and setup at SS is
-37.7 ps short after placement. The figures below come from the runs recorded in
-[runs/runs.rst](runs/runs.rst) on the RTL of commit 6752d04 and from the
-testbench and sign-off checks on commit af56e50.
+The design is **not signed off**. It has landed through detailed placement,
+where setup at SS is met with ideal clocks. The clock tree, routing, GDS and the
+whole sign-off run are open. The figures below come from the runs recorded in
+[runs/runs.rst](runs/runs.rst), run P5 on the RTL of commit 82bce65 unless
+another run is named, and from the testbench and sign-off checks that CI runs
+on the same RTL.
 
 The targets are compared with the measured results in the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | -37.7 ps after detailed placement, -57.0 ps with global-route parasitics | P4 |
-| Hold at FF (8 ps uncertainty) | slack >= 0 | -8.8 ps before the clock tree | P4 |
-| Standard cells | about 49,000 (estimate) | 38,478 synthesised, 37,533 placed logic cells before the clock tree | P4 |
-| Macros | nine | nine placed, 2,387.6 um2 | P4 |
-| Utilisation over the L | 52% | 51.99% at synthesis, 54.92% placed (scan flops add 514 um2) | P4 |
-| Outline | L, 3:2 box, notch 40% x 50% upper right | core 166.86 x 111.24 um, notch 66.74 x 55.62 um | P4 |
-| Signal layers | M1 to M7 | trial global route: no overflow, M7 at 0.36% | P4 |
+| core_clk setup at SS | 889 ps, slack >= 0 | +0.7 ps after detailed placement (ideal clocks, placement parasitics) | P5 |
+| Hold at FF (8 ps uncertainty) | slack >= 0 | -8.6 ps before the clock tree | P5 |
+| Standard cells | about 49,000 (estimate) | 38,706 synthesised, 37,588 placed logic cells before the clock tree | P5 |
+| Macros | nine | nine placed, 2,387.6 um2 | P5 |
+| Utilisation over the L | 52% | 51.99% at the first synthesis, 54.96% placed (scan flops add 514 um2) | P5 |
+| Outline | L, 3:2 box, notch 40% x 50% upper right | core 166.86 x 111.24 um, notch 66.74 x 55.62 um | P5 |
+| Signal layers | M1 to M7 | trial global route of P4: no overflow, M7 at 0.36%, setup -57.0 ps with its parasitics | P4 |
+| Loops (count, N, S) | one cycle each | worst slack 400.2, 247.5 and 656.5 ps | P5 |
 | Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | bench workload |
 | Latency, input to verdict register | <= 16 cycles | 14 | bench workload |
 | Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
 | Static IR drop | <= 2% per rail | not run | |
-| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | placement only: SLVT 0%, RVT 80.5% | scripts/vt_mix.tcl on P4 |
+| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | placement only: SLVT 0%, RVT 80.2% | scripts/vt_mix.tcl on P5 |
 | DRC, LVS, antennas | clean | not run | |
 | Sign-off | SIGNOFF PASS | not run as a whole; function group and `--early` pass | |
 
@@ -46,7 +48,7 @@ Closed: specification, interface and review documents, reference model, full
 RTL at `SEGMENTS` = 64, testbench with seven runs, constraints for both modes,
 floorplan, power grid, scan insertion (16 chains), placement, and CI.
 
-Open (each listed in `signoff/pending`): setup at SS, the clock tree with the
+Open (each listed in `signoff/pending`): timing after the tree, the clock tree with the
 macro clock pins joined after it, routing, GDS, hand-off views, the whole
 sign-off run, the scan shift simulation, the four-state reset simulation, skew
 and insertion delay, and the Vt mix on a signed-off database.
@@ -73,7 +75,8 @@ scan target check (`scripts/check_floorplan.tcl`), the Vt mix, the function
 group of sign-off (`signoff run signoff/narok_tad.toml --only
 lock,design,bench,coverage,mutants`) and `signoff run --early` on the placed
 database. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `picture`, `vt-mix`. Builds go to `build/narok_tad/`.
+`final`, `picture`, `vt-mix`, `loop-slack`. Builds go to `build/narok_tad/`.
+On a clean clone `make ci` took about 20 minutes at 8 threads.
 
 ## Layout of the repository
 
