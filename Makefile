@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_splash -no_init -threads 8
 
 .PHONY: all synth outline floorplan place cts route final ci \
-        check-floorplan vt-mix picture early loop-slack clean
+        check-floorplan vt-mix picture early loop-slack reset-x clean
 
 all: final
 
@@ -82,9 +82,14 @@ early: place
 # the floorplan and scan targets, the Vt mix and the early constraint check
 ci: check-floorplan
 	python3 -m pytest -q tests
+	tests/reset_x/run.sh
 	$(MAKE) vt-mix VT_STAGE=3_place
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
+
+# Four-state reset simulation of the RTL in Icarus
+reset-x:
+	tests/reset_x/run.sh
 
 # Setup slack of the count, N and S loops of each lane
 LOOP_STAGE ?= 3_place
