@@ -48,10 +48,11 @@ Closed: specification, interface and review documents, reference model, full
 RTL at `SEGMENTS` = 64, testbench with seven runs, constraints for both modes,
 floorplan, power grid, scan insertion (16 chains), placement, and CI.
 
-Open (each listed in `signoff/pending`): timing after the tree, the clock tree with the
-macro clock pins joined after it, routing, GDS, hand-off views, the whole
-sign-off run, the scan shift simulation, the four-state reset simulation, skew
-and insertion delay, and the Vt mix on a signed-off database.
+Open (each listed in `signoff/pending`): the clock tree with the macro clock
+pins joined after it and timing after the tree, routing, GDS, hand-off views,
+the whole sign-off run, the scan shift simulation, the four-state reset
+simulation of the final netlist (it passes on the RTL in CI), skew and
+insertion delay, and the Vt mix on a signed-off database.
 
 One mutant survives: inverting one bit of lane 1's bin relabels that lane's
 bins consistently, and since entropy does not depend on bin labels no port can
@@ -70,12 +71,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, the flow through detailed placement, the floorplan and
+It runs the model tests, the four-state reset simulation of the RTL
+(`tests/reset_x/run.sh`, Icarus), the flow through detailed placement, the floorplan and
 scan target check (`scripts/check_floorplan.tcl`), the Vt mix, the function
 group of sign-off (`signoff run signoff/narok_tad.toml --only
 lock,design,bench,coverage,mutants`) and `signoff run --early` on the placed
 database. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `picture`, `vt-mix`, `loop-slack`. Builds go to `build/narok_tad/`.
+`final`, `picture`, `vt-mix`, `loop-slack`, `reset-x`. Builds go to `build/narok_tad/`.
 On a clean clone `make ci` took about 20 minutes at 8 threads.
 
 ## Layout of the repository
