@@ -55,6 +55,40 @@ name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "raw reset pins, each sampled by its own two-flop synchroniser in its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.request", "u_core_regs.acknowledge", "u_core_regs.irq_level", "u_ingress.core_ready", "u_core_regs.core_active"]
+reason = "bridge request and acknowledge levels, interrupt level and core status bits, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.request_address", "u_apb_slave.request_write", "u_apb_slave.request_write_data"]
+reason = "request fields held stable from request rise to acknowledge rise and captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.response_read_data", "u_core_regs.response_error"]
+reason = "response held stable from acknowledge rise until the next request and captured on the synchronised acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
