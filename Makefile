@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_splash -no_init -threads 8
 
 .PHONY: all synth outline floorplan place cts route final ci \
-        check-floorplan vt-mix picture early loop-slack reset-x clean
+        check-floorplan vt-mix picture early loop-slack reset-x scan-shift clean
 
 all: final
 
@@ -90,6 +90,11 @@ ci: check-floorplan
 # Four-state reset simulation of the RTL in Icarus
 reset-x:
 	tests/reset_x/run.sh
+
+# Shift through every scan chain of a stage netlist in Icarus (about ten minutes)
+SCAN_STAGE ?= 3_place
+scan-shift:
+	tests/scan_shift/run.sh $(RESULTS_DIR)/$(SCAN_STAGE).odb
 
 # Setup slack of the count, N and S loops of each lane
 LOOP_STAGE ?= 3_place

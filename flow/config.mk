@@ -100,10 +100,18 @@ export PLACE_DENSITY = 0.62
 # Clock tree
 # ============================================================================
 
-# Port budgets follow the built tree, so timing repair runs in the hook after
-# the SDC is read again.
+# Macro clock pins leave core_clk before the tree and join the built
+# register tree afterwards. Port budgets follow the built tree, so timing
+# repair runs in the hook after the SDC is read again.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# The builder's own gate handling balances the gated branches against the
+# free registers, which a list of clock nets would switch off. Its options
+# replace the flow's, so the stock two are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R
 
 export HOLD_SLACK_MARGIN = 10
 

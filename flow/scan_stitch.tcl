@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------------------
 # scan_stitch.tcl
-# Sixteen scan chains stitched by location
+# Sixteen scan chains stitched by clock net and location
 # ----------------------------------------------------------------------------
 
 # Chains 0 to 14 take the scan flops of core_clk and chain 15 those of
-# apb_clk, so no chain changes clock and none needs a lockup latch. Each chain
-# is a horizontal stripe of its domain's flops, run left to right along its
-# lower half and back along its upper half, so that both ends lie near the
-# scan ports on the left edge.
+# apb_clk, so no chain changes clock and none needs a lockup latch. Within a
+# domain the flops are ordered by clock net, so that neighbours in a chain
+# share a clock gate or the free clock. A shift path between two gated
+# branches needs hold buffers for their skew, and one between neighbours on
+# one net does not.
 
 set block [ord::get_db_block]
 
@@ -64,34 +65,102 @@ foreach inst [$block getInsts] {
     utl::error FLW 930 "Scan flop [$inst getName] is clocked from '$port'"
   }
   set box [$inst getBBox]
-  lappend flops($port) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend flops($port) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [$clock_net getName] [expr {$clock_net eq [[$block findBTerm $port] getNet]}]]
 }
 
 # ============================================================================
 # Chain order
 # ============================================================================
 
-# Splits flops into stripes of equal count by height, each run out along its
-# lower half and back along its upper half
-proc stripe_chains {flops count} {
+# Runs the flops of one clock net along horizontal stripes of about 40 flops,
+# left to right and back
+proc serpentine {flops} {
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]
+  set stripes [expr {max(1, ($total + 39) / 40)}]
+  set order {}
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set first [expr {$stripe * $total / $stripes}]
+    set last  [expr {($stripe + 1) * $total / $stripes - 1}]
+    set direction [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer $direction -index 1 [lrange $flops $first $last]]
+  }
+  return $order
+}
+
+# Gated nets come first, ordered around the L by their centre (lower half
+# left to right, then upper half right to left), and the free clock net
+# last. Every change of net inside a chain then either joins two gated
+# branches or passes from a gated branch to the earlier free clock.
+proc domain_order {flops} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set free {}
+  foreach flop $flops {
+    lassign $flop inst x y net is_free
+    if {$is_free} {
+      lappend free $flop
+    } else {
+      lappend members($net) $flop
+    }
+  }
+  set gated {}
+  foreach net [array names members] {
+    set count [llength $members($net)]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members($net) {
+      incr sum_x [lindex $flop 1]
+      incr sum_y [lindex $flop 2]
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    if {$centre_y < $core_y} {
+      set key $centre_x
+    } else {
+      set key [expr {2000000000 - $centre_x}]
+    }
+    lappend gated [list $net $key]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 1 $gated] {
+    lappend order {*}[serpentine $members([lindex $entry 0])]
+  }
+  lappend order {*}[serpentine $free]
+  return $order
+}
+
+# Cuts one domain's order into chains of equal length
+proc cut_chains {order count} {
+  set total [llength $order]
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last  [expr {($chain + 1) * $total / $count - 1}]
-    set stripe [lrange $flops $first $last]
-    set half [expr {[llength $stripe] / 2}]
-    set out  [lsort -integer -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set back [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-    lappend chains [lmap flop [concat $out $back] {lindex $flop 0}]
+    lappend chains [lmap flop [lrange $order $first $last] {lindex $flop 0}]
   }
   return $chains
 }
 
 set chains [concat \
-  [stripe_chains $flops(core_clk) $core_chains] \
-  [stripe_chains $flops(apb_clk) 1]]
+  [cut_chains [domain_order $flops(core_clk)] $core_chains] \
+  [cut_chains [domain_order $flops(apb_clk)] 1]]
+
+# Changes of clock net along the chains
+set net_changes 0
+foreach members $chains {
+  set previous ""
+  foreach inst $members {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $net ne $previous} {
+      incr net_changes
+    }
+    set previous $net
+  }
+}
+puts "Scan chains change clock net $net_changes times"
 
 # ============================================================================
 # Stitching
