@@ -23,6 +23,8 @@ P4     Detailed placement              6752d04     -37.7     -4.10       -8.8   
 P4     Global route (trial)            6752d04     -57.0     -13.0       not read    0         -      5,855
 C4     Clock tree (trial)              6752d04     -357.1    -40.0       +4.25       -         -      6,261
 P5     Detailed placement              82bce65     +0.7      0.0         -8.6        not run   -      5,861
+C5     Clock tree                      6752d04     -0.49     -0.0005     +8.1        -         -      not read
+C5     Global route (trial)            6752d04     -59.0     -6.06       -12.5       0         -      not read
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -130,7 +132,7 @@ Figure                                    P4         P5
 WNS after detailed placement (ps)         -37.7      +0.7
 TNS after detailed placement (ns)         -4.10      0.0
 Hold at FF before the tree (ps)           -8.8       -8.6
-Synthesised cells, macros included       38,487     38,715
+Synthesised cells, macros included        38,487     38,715
 Placed logic cells                        37,533     37,588
 Count loop slack, worst lane (ps)         362.2      400.2
 N loop slack, worst lane (ps)             391.4      247.5
@@ -166,3 +168,53 @@ against the free branches. The chains are stitched by location without regard
 to clock gate, so neighbouring scan flops on different gated branches need
 hold buffers. The next run joins the macro clock pins after the tree, orders
 each chain by clock gate, and builds the gated branches as listed clock nets.
+
+2.4 C5, clock tree with joined macro clocks
+-------------------------------------------
+
+C5 carries the three fixes of section 2.3 on the RTL of commit 6752d04, whose
+placement with the new chain order read -56.8 ps. The macro clock pins leave
+``core_clk`` before the tree and are joined after it, each through a
+``BUFx6f`` beside the pin fed from the free tree at the point 40 ps ahead of
+the mean arrival of the registers that drive its inputs. Joining the 25 fF
+pins straight to tree buffers slowed those branches by up to 117 ps and ended
+at -47.9 ps, so the buffer stays. The chains are ordered by clock net, gated
+groups first, and then by location, so the clock net changes only 44 times
+over all chains. The tree balances levels with RVT ``BUFx12`` buffers under a
+``BUFx24`` root, and its wires are estimated on M5. The stage's final report is
+now written after the hook's repair; the -357.1 ps of C4 came from a report
+taken before it.
+
+Clock arrivals of ``core_clk`` after the tree are given in the following table,
+in ps.
+
+=========================  ==================  ==================
+Sinks                      SS min/mean/max     FF min/mean/max
+=========================  ==================  ==================
+Free registers (1,912)     402 / 423 / 435     187 / 198 / 206
+Gated registers (5,065)    377 / 412 / 458     170 / 188 / 221
+Macro clock pins (18)      347 / 381 / 393     159 / 174 / 181
+=========================  ==================  ==================
+
+Register skew is 81 ps at SS and 51 ps at FF. The figures before and after are
+given in the following table.
+
+=============================  ==============  ==============
+Figure                         C4              C5
+=============================  ==============  ==============
+Hold buffers in the database   10,362          1,568
+Cells                          51,210          41,129
+Setup WNS at SS (ps)           -357.1          -0.49
+Hold WNS at FF (ps)            +4.25           +8.1
+Stage run time                 27 min 34 s     11 min 47 s
+=============================  ==============  ==============
+
+About 1,315 of the hold buffers sit on the descriptor input paths, whose
+minimum input delay of 0 ps is counted from the mean clock arrival. A trial
+global route of C5 (no database written, no repair) had no overflow and
+290 mm of wire, with -59.0 ps of setup at SS (TNS -6.06 ns) and -12.5 ps of
+hold at FF on a scan path inside one gated group. Its worst setup path runs
+from the reset synchroniser into a clock gate's enable, because the gates'
+clock pins arrive 150 to 250 ps before the registers. Sixty nets of lane 2's
+reset tree break the slew limit (347 ps against 320 ps). These are the next
+fixes, with the P5 RTL, before detailed routing.
