@@ -23,6 +23,7 @@ P4     Detailed placement              6752d04     -37.7     -4.10       -8.8   
 P4     Global route (trial)            6752d04     -57.0     -13.0       not read    0         -      5,855
 C4     Clock tree (trial)              6752d04     -357.1    -40.0       +4.25       -         -      6,261
 P5     Detailed placement              82bce65     +0.7      0.0         -8.6        not run   -      5,861
+P6     Detailed placement              82bce65     -51.9     -0.78       0 viol.     not run   -      5,867
 C5     Clock tree                      6752d04     -0.49     -0.0005     +8.1        -         -      not read
 C5     Global route (trial)            6752d04     -59.0     -6.06       -12.5       0         -      not read
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
@@ -218,3 +219,23 @@ from the reset synchroniser into a clock gate's enable, because the gates'
 clock pins arrive 150 to 250 ps before the registers. Sixty nets of lane 2's
 reset tree break the slew limit (347 ps against 320 ps). These are the next
 fixes, with the P5 RTL, before detailed routing.
+
+2.5 P6, chains ordered by clock gate on the current RTL
+-------------------------------------------------------
+
+P6 is P5's RTL with the flow of section 2.4, so only the chain order and the
+stage hooks differ. Setup after detailed placement fell from +0.7 ps to
+-51.9 ps (TNS -0.78 ns). The worst path is again the close decision, now from
+``u_lane2/u_state_update/e1_count`` through the window compare to
+``u_lane2/u_clear_queue/entry_valid``, with 130 ps of wire buffers between the
+state update and the clear queue, which the placer put apart in this run::
+
+    637.58 ^ place2407/A (BUFx6f_ASAP7_75t_L)
+    704.39 ^ place2406/Y (BUFx3_ASAP7_75t_L)
+    767.21 ^ u_lane2/place2405/Y (BUFx3_ASAP7_75t_L)
+    872.39   data arrival time
+    -51.85   slack (VIOLATED)
+
+On the earlier RTL the clock-tree stage's repair closed a placement WNS of
+-56.8 ps (C5). The next change keeps the clear queue beside the state update
+and takes the valid bits of the queue off the close.

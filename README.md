@@ -16,19 +16,21 @@ regions and their macros on the outer core edges.
 
 ## Status
 
-The design is **not signed off**. It has landed through detailed placement,
-where setup at SS is met with ideal clocks. The clock tree, routing, GDS and the
-whole sign-off run are open, and a clock-tree run on the previous RTL has
-closed setup and hold at that stage. The figures below come from the runs recorded in
-[runs/runs.rst](runs/runs.rst), run P5 on the RTL of commit 82bce65 unless
-another run is named, and from the testbench and sign-off checks that CI runs
-on the same RTL.
+The design is **not signed off**. It has landed through detailed placement.
+The clock tree, routing, GDS and the whole sign-off run are open. The figures
+below come from the runs recorded in [runs/runs.rst](runs/runs.rst) and from
+the testbench and sign-off checks that CI runs. P5 is the RTL of commit 82bce65
+with chains stitched by location, where setup at SS is met after placement.
+P6 is the same RTL with the current flow (commit 717f1aa), whose chains are
+ordered by clock gate, and it misses by 51.9 ps on the same path family. C5 is
+the clock-tree stage of the current flow on the previous RTL, where setup and
+hold close.
 
 The targets are compared with the measured results in the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | +0.7 ps after detailed placement (ideal clocks, placement parasitics) | P5 |
+| core_clk setup at SS | 889 ps, slack >= 0 | +0.7 ps after detailed placement (ideal clocks, placement parasitics); -51.9 ps with the current flow | P5, P6 |
 | Hold at FF (8 ps uncertainty) | slack >= 0 | -8.6 ps before the clock tree | P5 |
 | Standard cells | about 49,000 (estimate) | 38,706 synthesised, 37,588 placed logic cells before the clock tree | P5 |
 | Macros | nine | nine placed, 2,387.6 um2 | P5 |
