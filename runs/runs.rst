@@ -24,6 +24,7 @@ P4     Global route (trial)            6752d04     -57.0     -13.0       not rea
 C4     Clock tree (trial)              6752d04     -357.1    -40.0       +4.25       -         -      6,261
 P5     Detailed placement              82bce65     +0.7      0.0         -8.6        not run   -      5,861
 P6     Detailed placement              82bce65     -51.9     -0.78       0 viol.     not run   -      5,867
+C6     Clock tree                      82bce65     +0.77     0.0         0 viol.     -         -      6,341
 C5     Clock tree                      6752d04     -0.49     -0.0005     +8.1        -         -      not read
 C5     Global route (trial)            6752d04     -59.0     -6.06       -12.5       0         -      not read
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
@@ -239,3 +240,21 @@ state update and the clear queue, which the placer put apart in this run::
 On the earlier RTL the clock-tree stage's repair closed a placement WNS of
 -56.8 ps (C5). The next change keeps the clear queue beside the state update
 and takes the valid bits of the queue off the close.
+
+2.6 C6, clock tree on the current RTL
+-------------------------------------
+
+C6 builds the tree on P6 with the current flow. The stage's final report,
+written after the hook's repair, closes setup and hold, and the stage took
+6 min 43 s::
+
+    tns max 0.00
+    wns max 0.00
+    worst slack max 0.77
+    hold violation count 0
+
+The database holds 40,926 logic cells, 1,347 of them hold buffers, with SLVT at
+0.54% and RVT at 80.93%. A separate timing session on the same database, which
+estimates clock wires with the platform's resistance rather than M5's, reads
+-32.6 ps of setup and -24.4 ps of hold, so the figures are confirmed only by
+extraction after routing. Routing has not been run.

@@ -22,9 +22,9 @@ below come from the runs recorded in [runs/runs.rst](runs/runs.rst) and from
 the testbench and sign-off checks that CI runs. P5 is the RTL of commit 82bce65
 with chains stitched by location, where setup at SS is met after placement.
 P6 is the same RTL with the current flow (commit 717f1aa), whose chains are
-ordered by clock gate, and it misses by 51.9 ps on the same path family. C5 is
-the clock-tree stage of the current flow on the previous RTL, where setup and
-hold close.
+ordered by clock gate, and it misses by 51.9 ps on the same path family. C6 is
+the clock-tree stage of the current flow on P6, where setup and hold close in
+the stage's report; they are confirmed only after routing and extraction.
 
 The targets are compared with the measured results in the following table.
 
@@ -38,22 +38,23 @@ The targets are compared with the measured results in the following table.
 | Outline | L, 3:2 box, notch 40% x 50% upper right | core 166.86 x 111.24 um, notch 66.74 x 55.62 um | P5 |
 | Signal layers | M1 to M7 | trial global route of P4: no overflow, M7 at 0.36%, setup -57.0 ps with its parasitics | P4 |
 | Loops (count, N, S) | one cycle each | worst slack 400.2, 247.5 and 656.5 ps | P5 |
-| After the clock tree | setup and hold >= 0 | setup -0.49 ps at SS, hold +8.1 ps at FF, register skew 81 ps, 1,568 hold buffers (earlier RTL) | C5 |
+| After the clock tree | setup and hold >= 0 | setup +0.77 ps at SS, no hold violation at FF (stage report), 40,926 cells with 1,347 hold buffers; register skew 81 ps on the earlier RTL (C5) | C6 |
 | Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | bench workload |
 | Latency, input to verdict register | <= 16 cycles | 14 | bench workload |
 | Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
 | Static IR drop | <= 2% per rail | not run | |
-| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | placement only: SLVT 0%, RVT 80.2% | scripts/vt_mix.tcl on P5 |
+| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | clock-tree stage only: SLVT 0.54%, RVT 80.93% | scripts/vt_mix.tcl on C6 |
 | DRC, LVS, antennas | clean | not run | |
 | Sign-off | SIGNOFF PASS | not run as a whole; function group and `--early` pass | |
 
 Closed: specification, interface and review documents, reference model, full
 RTL at `SEGMENTS` = 64, testbench with seven runs, constraints for both modes,
-floorplan, power grid, scan insertion (16 chains), placement, and CI.
+floorplan, power grid, scan insertion (16 chains), placement, the scan shift
+simulation on the placed netlist, and CI.
 
-Open (each listed in `signoff/pending`): the clock tree with the macro clock
-pins joined after it and timing after the tree, routing, GDS, hand-off views,
+Open (each listed in `signoff/pending`): timing after routing (the clock tree
+with the macro clock pins joined after it is built by the flow), routing, GDS, hand-off views,
 the whole sign-off run, the scan shift simulation, the four-state reset
 simulation of the final netlist (it passes on the RTL in CI), skew and
 insertion delay, and the Vt mix on a signed-off database.
