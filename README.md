@@ -83,7 +83,7 @@ group of sign-off (`signoff run signoff/narok_tad.toml --only
 lock,design,bench,coverage,mutants`) and `signoff run --early` on the placed
 database. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
 `final`, `picture`, `vt-mix`, `loop-slack`, `reset-x`, `scan-shift`. Builds go to `build/narok_tad/`.
-On a clean clone `make ci` took about 20 minutes at 8 threads.
+On a clean clone `make ci` took about 22 minutes at 8 threads.
 
 ## Layout of the repository
 
