@@ -25,17 +25,26 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 OPENROAD := openroad -no_splash -no_init -threads 8
 
-.PHONY: all synth outline floorplan place cts route final ci \
-        check-floorplan vt-mix picture early loop-slack reset-x scan-shift clean
+.PHONY: all synth outline floorplan place cts grt route eco finish views signoff ci \
+        check-floorplan vt-mix picture layout-picture early loop-slack reset-x \
+        reset-x-final scan-shift clock-tree power-sources clean
 
-all: final
+all: views
 
 # ============================================================================
 # Flow stages
 # ============================================================================
 
+# Each stage runs when the content of its inputs or of an earlier stage
+# changed. Dates are not used, so a new checkout reuses the results in build/.
+STAMPS := $(WORK_HOME)/stamps
+STAGE   = STAGE_SETTINGS='$(DONT_USE_CELLS)' scripts/run_stage.sh $(STAMPS)
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
 synth:
-	$(ORFS) synth
+	$(STAGE) synth "" "$(RTL_FILES) flow/config.mk flow/narok_tad_flow.sdc" $(RESULTS_DIR)/1_synth.odb -- \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # The outline is derived once from the first synthesis and then frozen
 outline: synth
@@ -44,28 +53,68 @@ outline: synth
 flow/outline.mk:
 	$(MAKE) outline
 
-floorplan: flow/outline.mk
-	$(ORFS) floorplan
+floorplan: synth flow/outline.mk
+	$(STAGE) floorplan synth "flow/outline.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_replace.tcl" \
+	  $(RESULTS_DIR)/2_floorplan.odb -- $(ORFS) do-floorplan
 
-place: flow/outline.mk
-	$(ORFS) place
+place: floorplan
+	$(STAGE) place floorplan "flow/scan_stitch.tcl flow/detail_place.tcl" $(RESULTS_DIR)/3_place.odb -- \
+	  $(ORFS) do-place
 
-cts: flow/outline.mk
-	$(ORFS) cts
+cts: place
+	$(STAGE) cts place "flow/cts_prepare.tcl flow/cts.tcl flow/narok_tad.sdc" $(RESULTS_DIR)/4_cts.odb -- \
+	  $(ORFS) do-cts
 
-route: flow/outline.mk
-	$(ORFS) route
+grt: cts
+	$(STAGE) grt cts "flow/global_route.tcl" $(RESULTS_DIR)/5_1_grt.odb -- \
+	  $(ORFS) do-5_1_grt
 
-final: flow/outline.mk
-	$(ORFS) finish
+route: grt
+	$(STAGE) route grt "" $(RESULTS_DIR)/5_2_route.odb -- \
+	  $(ORFS) do-5_2_route
+
+# Timing ECO and threshold recovery on the routed database, then fillers
+eco: route
+	$(STAGE) eco route "flow/eco.tcl" $(RESULTS_DIR)/5_3_fillcell.odb -- \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+
+# Metal fill, extraction, the final report and the GDS
+finish: eco
+	$(STAGE) finish eco "" $(RESULTS_DIR)/6_final.gds -- \
+	  $(ORFS) do-5_route do-5_route.sdc do-finish do-gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each timing view is written in a session with one corner loaded, because
+# with both loaded the fast view gets the slow corner's clock-to-output.
+HANDOFF := build/handoff
+
+views: finish
+	$(STAGE) views finish "flow/narok_tad.sdc flow/narok_tad_shift.sdc scripts/vt_mix.tcl" $(HANDOFF)/narok_tad.lef -- \
+	  $(MAKE) --no-print-directory do-views
+
+.PHONY: do-views
+do-views:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS_DIR)/$(DESIGN)_slow.lib $(RESULTS_DIR)/$(DESIGN)_fast.lib $(HANDOFF)/
+	cp $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef $(HANDOFF)/
+	cp flow/narok_tad.sdc flow/narok_tad_shift.sdc $(HANDOFF)/
+	VT_ODB=$(RESULTS_DIR)/6_final.odb VT_REPORT=$(HANDOFF)/vt_mix.rpt $(OPENROAD) -exit scripts/vt_mix.tcl
+	cp $(RESULTS_DIR)/$(DESIGN).lef $(HANDOFF)/narok_tad.lef
 
 # ============================================================================
 # Checks
 # ============================================================================
 
 # Placed layout and flow settings against the floorplan and scan targets
-check-floorplan: place
-	CHECK_ODB=$(RESULTS_DIR)/3_place.odb CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=flow/outline.mk \
+CHECK_STAGE ?= 3_place
+check-floorplan: $(if $(filter 3_place,$(CHECK_STAGE)),place)
+	CHECK_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=flow/outline.mk \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # Threshold mix of a stage's database, the signed-off one by default
@@ -73,6 +122,19 @@ VT_STAGE ?= 6_final
 
 vt-mix:
 	VT_ODB=$(RESULTS_DIR)/$(VT_STAGE).odb VT_ENFORCE=1 $(OPENROAD) -exit scripts/vt_mix.tcl
+
+# Insertion delay and skew, on extracted parasitics for the final database
+CLOCK_STAGE ?= 6_final
+clock-tree:
+	mkdir -p build/checks
+	CLOCK_ODB=$(CLOCK_STAGE).odb CLOCK_SDC=$(CLOCK_STAGE).sdc CLOCK_REPORT=$(abspath build/checks/clock_tree.rpt) \
+	  $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(RESULTS_DIR)/6_final.spef)) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl)
+
+# IR-drop feed points under the chip's M8 straps, from the floorplan
+power-sources: floorplan
+	SOURCES_ODB=$(RESULTS_DIR)/2_floorplan.odb SOURCES_TOML=signoff/$(DESIGN).sources.toml \
+	  $(OPENROAD) -exit scripts/power_sources.tcl
 
 # Constraints and taps of the placed layout, in every mode and corner
 early: place
@@ -87,14 +149,39 @@ ci: check-floorplan
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
-# Four-state reset simulation of the RTL in Icarus
+# Four-state reset simulation in Icarus, of the RTL and of the final netlist
 reset-x:
 	tests/reset_x/run.sh
 
+reset-x-final:
+	tests/reset_x/run.sh $(RESULTS_DIR)/6_final.v
+
 # Shift through every scan chain of a stage netlist in Icarus (about ten minutes)
-SCAN_STAGE ?= 3_place
+SCAN_STAGE ?= 6_final
 scan-shift:
 	tests/scan_shift/run.sh $(RESULTS_DIR)/$(SCAN_STAGE).odb
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every stage to GDS and the hand-off views, the sign-off command and the
+# project's own checks. Each check runs even when an earlier one fails, and
+# the target fails when any of them does.
+signoff: views
+	mkdir -p build/checks
+	@status=0; \
+	for check in "signoff run signoff/$(DESIGN).toml --out build/signoff/full" \
+	             "$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final" \
+	             "$(MAKE) --no-print-directory clock-tree" \
+	             "$(MAKE) --no-print-directory vt-mix" \
+	             "$(MAKE) --no-print-directory reset-x" \
+	             "$(MAKE) --no-print-directory reset-x-final" \
+	             "$(MAKE) --no-print-directory scan-shift"; do \
+	  echo "=== $$check"; \
+	  if $$check; then echo "=== passed: $$check"; else echo "=== FAILED: $$check"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Setup slack of the count, N and S loops of each lane
 LOOP_STAGE ?= 3_place

@@ -605,6 +605,31 @@ latency, and its hold check is removed. The source of each level synchroniser
 is a register of the sending domain.
 
 
+10.3 Tree targets
+-----------------
+
+The built trees are held to the figures in the following table, at SS for the
+late arrival and at FF for the early one. Skew is taken over the register clock
+pins of one clock. The clock gates sit nearer the root and are left out, and
+the macro pins are held to their lead instead.
+
+=====================================  ==========  =========================================
+Figure                                 Limit       Reason
+=====================================  ==========  =========================================
+Insertion delay, late, each clock      500 ps      keeps the top's balancing of eight
+                                                   engines within one tree of buffers
+Register skew, ``core_clk``            111 ps      one eighth of the period, taken from every
+                                                   path between far leaves
+Register skew, ``apb_clk``             100 ps      the APB logic is small, and the figure
+                                                   only bounds its hold repair
+Macro clock lead                       20 to 60 ps the 40 ps of section 14.2, with 20 ps of
+                                                   placement tolerance
+=====================================  ==========  =========================================
+
+The script ``scripts/clock_tree.tcl`` measures these figures on the extracted
+final database (``make clock-tree``).
+
+
 11 Resets
 =========
 
@@ -840,6 +865,17 @@ because their data changes 218 ps after the clock. All of these figures are
 estimates.
 
 
+14.3 Closure after routing
+--------------------------
+
+Timing is repaired at every stage on both corners, setup at SS and hold at FF
+with a 10 ps hold margin. After detailed routing, a scripted ECO stage
+(``flow/eco.tcl``) extracts the routed database and repairs what is left. The
+cells that it adds or resizes are placed again, their nets lose their wires,
+and only those nets are routed again. The same stage then recovers leakage
+(section 16) and places the fillers, before metal fill and the final report.
+
+
 15 Power grid and IR drop
 =========================
 
@@ -867,8 +903,11 @@ lies under at least one M8 strap of each net.
 
 RVT is the primary threshold, for flops, clock buffers, hold buffers, ties and
 fill. Synthesis maps logic to RVT and LVT, SLVT is used only by timing repair,
-and a recovery step on the routed database swaps cells back to RVT where the
-slack allows at both corners. The signed-off database must have at most 32% of
+and a recovery step on the routed database swaps LVT and SLVT cells back to
+RVT wherever every path through the cell keeps 25 ps of setup slack at SS.
+Cells of the clock network keep their threshold. A swap to RVT only slows a
+cell, so hold at FF cannot get worse, and the flavours share one footprint, so
+no wire changes. The signed-off database must have at most 32% of
 its cells in SLVT and at least 35% in RVT, because of the leakage budget of
 eight engines on one line card. The mix is counted over placed logic cells,
 without fill, decap and tap cells, and is recorded at every stage.

@@ -3,7 +3,7 @@
 # Sign-off configuration of the narok_tad block
 # ----------------------------------------------------------------------------
 
-include = "signoff/narok_tad.limits.toml"
+include = ["signoff/narok_tad.limits.toml", "signoff/narok_tad.sources.toml"]
 design  = "design.json"
 patience = 3
 

@@ -57,11 +57,13 @@ module tad_reset_x_tb;
   );
 
   // Known-value check
+  // scan_out is left out, because in the netlist each chain ends on a
+  // register without reset, which is only read while shifting.
   task automatic expect_known(input string moment);
-    if ($isunknown({desc_ready, verdict_valid, verdict_group, verdict_alarm,
-                    apb_pready, apb_pslverr, apb_prdata, irq, scan_out})) begin
-      $display("RESET_X FAIL %s: desc_ready=%b verdict_valid=%b verdict_group=%b verdict_alarm=%b apb_pready=%b apb_pslverr=%b irq=%b",
-               moment, desc_ready, verdict_valid, verdict_group, verdict_alarm, apb_pready, apb_pslverr, irq);
+    if ((^{desc_ready, verdict_valid, verdict_group, verdict_alarm,
+           apb_pready, apb_pslverr, apb_prdata, irq}) === 1'bx) begin
+      $display("RESET_X FAIL %s: desc_ready=%b verdict_valid=%b verdict_group=%b verdict_alarm=%b apb_pready=%b apb_pslverr=%b apb_prdata=%h irq=%b",
+               moment, desc_ready, verdict_valid, verdict_group, verdict_alarm, apb_pready, apb_pslverr, apb_prdata, irq);
       failures = failures + 1;
     end
   endtask

@@ -1,0 +1,201 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO and threshold recovery on the routed database
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Scan ports stay free here as in the rest of the flow, so shift paths are
+# repaired with the functional ones.
+set parasitics $::env(RESULTS_DIR)/5_2_eco.spef
+define_process_corner -ext_model_index 0 X
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::parasitics
+  read_spef $::parasitics
+}
+
+proc report_slack {label} {
+  puts [format "%-22s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+extract
+report_slack "routed"
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# The repair is placed and routed incrementally. Nets of new, resized or
+# moved cells lose their wires and are routed again, the rest stay as they
+# are.
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [$::block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed_nets {before} {
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+set setup_violated [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_violated  [expr {[sta::worst_slack_cmd min] < 0}]
+if {$setup_violated || $hold_violated} {
+  set before [placement_snapshot]
+  global_route -start_incremental
+  if {$setup_violated} {
+    repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
+  }
+  repair_timing -hold -hold_margin 4 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  set nets [changed_nets $before]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO nets routed again: [llength $nets]"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+  global_connect
+  extract
+  report_slack "after repair"
+}
+
+# ============================================================================
+# Threshold recovery
+# ============================================================================
+
+# LVT and SLVT cells with setup slack to spare go back to RVT, the product
+# flavour with the lowest leakage. The flavours share one footprint and pin
+# layout, so the wires stay. Cells of the clock network keep their flavour.
+# Each batch is kept only if setup and hold stay at or above their values
+# before it.
+set recovery_margin_ps 25.0
+set library [ord::get_db]
+
+proc rvt_twin {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master_name -> stem]} {
+    return "NULL"
+  }
+  return [$::library findMaster "${stem}R"]
+}
+
+# Worst setup slack through a cell in ps, read at its output pins
+proc cell_slack {cell} {
+  set worst 1e6
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set candidates {}
+foreach cell [get_cells -hierarchical *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set twin [rvt_twin [[$inst getMaster] getName]]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set clock_cell 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  if {!$clock_cell} {
+    lappend candidates [list $cell $inst $twin]
+  }
+}
+puts "Recovery candidates: [llength $candidates]"
+
+# Cells are swapped in batches, from the most slack down. After each batch
+# every swapped cell whose path lost the margin goes back, until none is
+# left below it. Swapping only slows cells, so hold cannot get worse.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations  [sta::max_capacitance_violation_count]
+set swapped 0
+foreach threshold_ps [list 300.0 200.0 140.0 100.0 70.0 50.0 35.0 $recovery_margin_ps] {
+  set batch {}
+  set remaining {}
+  foreach candidate $candidates {
+    lassign $candidate cell inst twin
+    if {[cell_slack $cell] >= $threshold_ps} {
+      lappend batch [list $cell $inst [$inst getMaster] $twin]
+      $inst swapMaster $twin
+    } else {
+      lappend remaining $candidate
+    }
+  }
+  set reverted 1
+  while {$reverted > 0} {
+    set reverted 0
+    set kept {}
+    foreach entry $batch {
+      lassign $entry cell inst original twin
+      if {[cell_slack $cell] < $recovery_margin_ps} {
+        $inst swapMaster $original
+        lappend remaining [list $cell $inst $twin]
+        incr reverted
+      } else {
+        lappend kept $entry
+      }
+    }
+    set batch $kept
+  }
+
+  # A batch that breaks a slew or capacitance limit is taken back whole
+  if {[sta::max_slew_violation_count] > $slew_violations
+      || [sta::max_capacitance_violation_count] > $cap_violations} {
+    foreach entry $batch {
+      lassign $entry cell inst original twin
+      $inst swapMaster $original
+      lappend remaining [list $cell $inst $twin]
+    }
+    set batch {}
+  }
+  set candidates $remaining
+  incr swapped [llength $batch]
+  puts [format "Recovery above %5.1f ps: %5d cells to RVT" $threshold_ps [llength $batch]]
+}
+puts "Cells recovered to RVT: $swapped"
+report_slack "after recovery"
+
+# ============================================================================
+# Fillers and results
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
