@@ -66,7 +66,7 @@ cts: place
 	  $(ORFS) do-cts
 
 grt: cts
-	$(STAGE) grt cts "flow/global_route.tcl" $(RESULTS_DIR)/5_1_grt.odb -- \
+	$(STAGE) grt cts "" $(RESULTS_DIR)/5_1_grt.odb -- \
 	  $(ORFS) do-5_1_grt
 
 route: grt

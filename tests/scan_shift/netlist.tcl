@@ -10,38 +10,40 @@ set block [ord::get_db_block]
 
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $work/netlist.v
 
-# Follow a net through buffers and inverters to the next scan input or port
+# Follow a net through buffers and inverters to the next scan input or port.
+# A flop's output may also feed functional inverters and the hold buffers of
+# the chain side by side, so every branch is searched, nearest first.
 proc next_stop {net} {
-  set seen 0
-  while {1} {
+  set queue [list $net]
+  set visited 0
+  while {[llength $queue] > 0 && [incr visited] <= 256} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         return [list port [$bterm getName]]
       }
     }
-    set forward ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop [$iterm getInst]]
+      }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin    [[$iterm getMTerm] getName]
       set master [[[$iterm getInst] getMaster] getName]
-      if {$pin eq "SI"} {
-        return [list flop [$iterm getInst]]
-      }
       if {[regexp {^(BUF|INV|HB)} $master]} {
         foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal]} {
-            set forward [$output getNet]
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
           }
         }
       }
     }
-    if {$forward eq "" || [incr seen] > 64} {
-      return [list none ""]
-    }
-    set net $forward
   }
+  return [list none ""]
 }
 
 set handle [open $work/lengths.hex w]
