@@ -8,6 +8,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Scan ports stay free here as in the rest of the flow, so shift paths are
 # repaired with the functional ones.
@@ -69,7 +70,7 @@ if {$setup_violated || $hold_violated} {
   if {$setup_violated} {
     repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
   }
-  repair_timing -hold -hold_margin 4 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement
   check_placement -verbose
 
@@ -106,12 +107,17 @@ proc rvt_twin {master_name} {
   return [$::library findMaster "${stem}R"]
 }
 
-# Worst setup slack through a cell in ps, read at its output pins
+# Worst setup slack through a cell in ps, read at its output pins. A pin
+# without a data path (the clock network, or untimed logic) reads as no
+# slack, so its cell is never swapped.
 proc cell_slack {cell} {
   set worst 1e6
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
+    if {![string is double -strict $slack] || abs($slack) > 1e5} {
+      return -1e6
+    }
+    if {$slack < $worst} {
       set worst $slack
     }
   }
@@ -141,6 +147,8 @@ puts "Recovery candidates: [llength $candidates]"
 # Cells are swapped in batches, from the most slack down. After each batch
 # every swapped cell whose path lost the margin goes back, until none is
 # left below it. Swapping only slows cells, so hold cannot get worse.
+set setup_floor     [expr {min(0.0, [sta::worst_slack_cmd max])}]
+set hold_floor      [expr {min(0.0, [sta::worst_slack_cmd min])}]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations  [sta::max_capacitance_violation_count]
 set swapped 0
@@ -173,9 +181,12 @@ foreach threshold_ps [list 300.0 200.0 140.0 100.0 70.0 50.0 35.0 $recovery_marg
     set batch $kept
   }
 
-  # A batch that breaks a slew or capacitance limit is taken back whole
+  # A batch that breaks a slew or capacitance limit, or lowers the worst
+  # setup or hold slack below its floor, is taken back whole
   if {[sta::max_slew_violation_count] > $slew_violations
-      || [sta::max_capacitance_violation_count] > $cap_violations} {
+      || [sta::max_capacitance_violation_count] > $cap_violations
+      || [sta::worst_slack_cmd max] < $setup_floor
+      || [sta::worst_slack_cmd min] < $hold_floor} {
     foreach entry $batch {
       lassign $entry cell inst original twin
       $inst swapMaster $original
@@ -194,7 +205,14 @@ report_slack "after recovery"
 # Fillers and results
 # ============================================================================
 
-filler_placement $::env(FILL_CELLS)
+# Fillers of all three flavours, because filler_placement matches the
+# implant of the cells beside each gap. Decap cells are left out after
+# routing, since their metal can break spacing to the wires.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement
 global_connect
 

@@ -27,6 +27,8 @@ P6     Detailed placement              82bce65     -51.9     -0.78       0 viol.
 C6     Clock tree                      82bce65     +0.77     0.0         0 viol.     -         -      6,341
 C5     Clock tree                      6752d04     -0.49     -0.0005     +8.1        -         -      not read
 C5     Global route (trial)            6752d04     -59.0     -6.06       -12.5       0         -      not read
+G6     Global route                    82bce65     +0.10     0.0         0 viol.     0         -      6,362
+R6     Detailed route                  82bce65     not read  not read    not read    0         0      6,362
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -258,3 +260,45 @@ The database holds 40,926 logic cells, 1,347 of them hold buffers, with SLVT at
 estimates clock wires with the platform's resistance rather than M5's, reads
 -32.6 ps of setup and -24.4 ps of hold, so the figures are confirmed only by
 extraction after routing. Routing has not been run.
+
+2.7 G6, global route of C6
+--------------------------
+
+G6 routes C6 globally with the flow's stock layer adjustment of 0.25 on M2 to
+M7. Nothing overflows, and the busiest layers, M6 and M7, are a third used::
+
+    M6         Horizontal     380624        258083          32.19%
+    M7         Vertical       384476        260510          32.24%
+    Total          2037165        384798           18.89%             0 /  0 /  0
+
+With global-route parasitics the stage opened at -59.6 ps, again on the close
+decision into the clear queue. Timing repair took it to +0.16 ps with 52
+resized cells (45 of them a threshold swap) and 39 buffers, and hold repair
+added 226 buffers. The stage's report closes setup (+0.10 ps) and hold, with
+one slew violation of 13.7 ps on a repair buffer of lane 2, and took
+10 min 14 s at 8 threads. The clock-tree script read on G6, with global-route
+parasitics, 98.2 ps of register skew on ``core_clk`` at SS (insertion
+395.5 to 493.7 ps) and macro clock leads of 24.5 to 45.5 ps.
+
+The same commit rebuilt from a clean clone gave a byte-identical G6 database,
+so runs at 8 threads repeat exactly.
+
+2.8 R6, detailed route of G6
+----------------------------
+
+R6 routes G6 in detail on M2 to M7. The violations fell in twelve iterations to
+none, and no antenna violation was found::
+
+    [INFO DRT-0199]   Number of violations = 12176.
+    [INFO DRT-0199]   Number of violations = 1195.
+    [INFO DRT-0199]   Number of violations = 774.
+    [INFO DRT-0199]   Number of violations = 38.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The stage took 65 min at 8 threads while another build ran beside it. Its
+first database was deleted before the ECO stage, because the stage runner
+clears a stage's output before it runs and it was called to record the stage
+as built. The route was run again from the same G6 database.
+
