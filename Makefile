@@ -73,10 +73,18 @@ route: grt
 	$(STAGE) route grt "" $(RESULTS_DIR)/5_2_route.odb -- \
 	  $(ORFS) do-5_2_route
 
-# Timing ECO and threshold recovery on the routed database, then fillers
+# Port buffers and timing ECO, then threshold recovery and fillers, on the
+# routed database. Each database is extracted in a session of its own.
 eco: route
-	$(STAGE) eco route "flow/eco.tcl" $(RESULTS_DIR)/5_3_fillcell.odb -- \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+	$(STAGE) eco route "flow/extract.tcl flow/eco.tcl flow/recover.tcl" $(RESULTS_DIR)/5_3_fillcell.odb -- \
+	  $(MAKE) --no-print-directory do-eco
+
+.PHONY: do-eco
+do-eco:
+	EXTRACT_STAGE=5_2_route $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+	EXTRACT_STAGE=5_2_eco $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/recover.tcl)
 
 # Metal fill, extraction, the final report and the GDS
 finish: eco
@@ -193,6 +201,11 @@ picture: place
 	$(ORFS) 3_place.odb.def
 	klayout -zz -rd def_file=$(RESULTS_DIR)/3_place.odb.def -rd png_file=$(WORK_HOME)/placed.png \
 	  -r scripts/placement_picture.py
+
+# Routed layout, M4 to M7, from the final GDS
+layout-picture: finish
+	klayout -zz -rd gds_file=$(RESULTS_DIR)/6_final.gds -rd lyp_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png_file=$(WORK_HOME)/routed.png -r scripts/layout_picture.py
 
 clean:
 	rm -rf $(WORK_HOME)

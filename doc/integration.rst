@@ -106,7 +106,9 @@ The block holds six ``fakeregfile_128x64`` and three ``fakeregfile_64x64`` of
 the ASAP7 platform, three for each lane, with a halo of 2 um. They stand inside
 the block's obstructions, and the chip has no action on them. Their Liberty is
 typical only, so the block's timing around them is an estimate, with a 10%
-derate on their delays. A chip flow that flattens the block needs the
+derate on their delays. The platform ships no layout for them, so the block's
+GDS holds each macro as an empty cell of its name, to be replaced by the
+memory's own GDS when the chip is streamed. A chip flow that flattens the block needs the
 platform's views of both macros, and finds each as ``u_macro`` inside
 ``u_count_mem_lo``, ``u_count_mem_hi`` or ``u_state_mem`` of ``u_lane0`` to
 ``u_lane2``.
@@ -117,9 +119,9 @@ platform's views of both macros, and finds each as ``u_macro`` inside
 
 The block is full scan with 16 chains from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, 15 on ``core_clk`` and one on ``apb_clk``. Shift runs at
-100 MHz with both clocks at 10 ns and ``scan_en`` and ``test_mode`` high. The
-synchroniser flops are not in the chains, and the macros are not scanned. The
-chain lengths are given in the README. In function ``scan_en`` and
+100 MHz with both clocks at 10 ns, ``scan_en`` and ``test_mode`` high, and
+both reset pins held high. The synchroniser flops are not in the chains, and
+the macros are not scanned. The chain lengths are given in the README. In function ``scan_en`` and
 ``test_mode`` must be low.
 
 
@@ -136,7 +138,8 @@ View                   Content
 GDS                    Layout of the block, macros included
 LEF                    Abstract with the outline, pins, obstructions on M1 to M7, and
                        the M7 supply pins
-Liberty                Timing model of the block at the sign-off corners
+Liberty                Timing model of the block at SS and at FF, each written in a
+                       session with only its corner loaded
 Netlist                Final Verilog netlist, with scan
 SPEF                   Parasitics extracted from the final layout
 SDC                    Constraints of the modes ``func`` and ``shift``

@@ -669,7 +669,7 @@ shifting never drives a crossing. The macros are not scanned.
 Shift runs in mode ``shift`` with both clocks at 10 ns and ``scan_en`` high.
 ``scan_en`` drives the test enable of each clock gate, so that every gated
 register shifts. ``test_mode`` holds both resets under the control of the
-tester. The chain length is the flop count of each domain divided by its number
+tester, which keeps both reset pins high while it shifts. The chain length is the flop count of each domain divided by its number
 of chains, from the first synthesis (section 13.2).
 
 
@@ -949,3 +949,35 @@ One sign-off configuration holds the block to the locked limits. The project's
 own scripts cover a scan shift simulation through every chain, a four-state
 Icarus simulation in which no control output is unknown after reset, the
 utilisation over the L, the clock skew and insertion delay, and the Vt mix.
+
+
+18 RTL freeze
+=============
+
+The RTL is frozen at ``SEGMENTS`` = 64, with the outline below. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message. The figures of the frozen design are listed
+in the following table. Cell counts exclude the nine macros, and the placed
+count excludes tap cells.
+
+=====================================  ===========================================
+Figure                                 Value
+=====================================  ===========================================
+``SEGMENTS``                           64
+Synthesised standard cells             38,706 (38,715 instances with the macros)
+Placed logic cells                     37,623
+Core bounding box                      166.86 x 111.24 um (3:2)
+Notch                                  66.744 x 55.62 um, upper right
+Die bounding box                       171.18 x 115.56 um, 19,781.6 um2
+Core area of the L                     14,849.2 um2
+Die area of the L                      15,800.3 um2 (the box less the notch out to
+                                       the die edge, 68.904 x 57.78 um)
+Utilisation over the L, placed         55.00%, 51.54% without the scan surcharge
+                                       of 514 um2
+=====================================  ===========================================
+
+The first synthesis gave 38,706 cells against the estimate of about 49,000.
+``SEGMENTS`` changes a lane by about 60 cells, so the range of 32 to 128 cannot
+close that gap, and the design is neither padded nor cut. The outline was sized
+from the measured area for 52% and is not enlarged.
+

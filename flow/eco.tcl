@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Timing ECO and threshold recovery on the routed database
+# Port buffers and timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -10,16 +10,11 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Parasitics come from a separate extraction session (extract.tcl), because
+# extract_parasitics drops the router's patches from the database in memory.
 # Scan ports stay free here as in the rest of the flow, so shift paths are
 # repaired with the functional ones.
-set parasitics $::env(RESULTS_DIR)/5_2_eco.spef
-define_process_corner -ext_model_index 0 X
-
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::parasitics
-  read_spef $::parasitics
-}
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
 
 proc report_slack {label} {
   puts [format "%-22s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps" $label \
@@ -27,14 +22,13 @@ proc report_slack {label} {
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
-extract
 report_slack "routed"
 
 # ============================================================================
-# Timing repair
+# Incremental changes
 # ============================================================================
 
-# The repair is placed and routed incrementally. Nets of new, resized or
+# Changes are placed and routed incrementally. Nets of new, resized or
 # moved cells lose their wires and are routed again, the rest stay as they
 # are.
 proc placement_snapshot {} {
@@ -62,11 +56,68 @@ proc changed_nets {before} {
   return [dict values $nets]
 }
 
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every signal port meets a buffer of its own. Scan ports that the stitching
+# joined to a flop directly, or whose buffer repair removed, get one here,
+# placed at the port.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    lappend bare_ports $bterm
+  }
+}
+
+proc buffer_port {bterm index} {
+  set net    [$bterm getNet]
+  set buffer [odb::dbInst_create $::block $::port_master "port_buffer_$index"]
+  set inner  [odb::dbNet_create $::block "port_net_$index"]
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+}
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
 set setup_violated [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_violated  [expr {[sta::worst_slack_cmd min] < 0}]
-if {$setup_violated || $hold_violated} {
+puts "Ports without a buffer: [llength $bare_ports]"
+if {$setup_violated || $hold_violated || [llength $bare_ports] > 0} {
   set before [placement_snapshot]
   global_route -start_incremental
+  set index 0
+  foreach bterm $bare_ports {
+    buffer_port $bterm $index
+    incr index
+  }
   if {$setup_violated} {
     repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
   }
@@ -84,136 +135,6 @@ if {$setup_violated || $hold_violated} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   global_connect
-  extract
-  report_slack "after repair"
 }
 
-# ============================================================================
-# Threshold recovery
-# ============================================================================
-
-# LVT and SLVT cells with setup slack to spare go back to RVT, the product
-# flavour with the lowest leakage. The flavours share one footprint and pin
-# layout, so the wires stay. Cells of the clock network keep their flavour.
-# Each batch is kept only if setup and hold stay at or above their values
-# before it.
-set recovery_margin_ps 25.0
-set library [ord::get_db]
-
-proc rvt_twin {master_name} {
-  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master_name -> stem]} {
-    return "NULL"
-  }
-  return [$::library findMaster "${stem}R"]
-}
-
-# Worst setup slack through a cell in ps, read at its output pins. A pin
-# without a data path (the clock network, or untimed logic) reads as no
-# slack, so its cell is never swapped.
-proc cell_slack {cell} {
-  set worst 1e6
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if {![string is double -strict $slack] || abs($slack) > 1e5} {
-      return -1e6
-    }
-    if {$slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-set candidates {}
-foreach cell [get_cells -hierarchical *] {
-  set inst [sta::sta_to_db_inst $cell]
-  set twin [rvt_twin [[$inst getMaster] getName]]
-  if {$twin eq "NULL"} {
-    continue
-  }
-  set clock_cell 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set clock_cell 1
-    }
-  }
-  if {!$clock_cell} {
-    lappend candidates [list $cell $inst $twin]
-  }
-}
-puts "Recovery candidates: [llength $candidates]"
-
-# Cells are swapped in batches, from the most slack down. After each batch
-# every swapped cell whose path lost the margin goes back, until none is
-# left below it. Swapping only slows cells, so hold cannot get worse.
-set setup_floor     [expr {min(0.0, [sta::worst_slack_cmd max])}]
-set hold_floor      [expr {min(0.0, [sta::worst_slack_cmd min])}]
-set slew_violations [sta::max_slew_violation_count]
-set cap_violations  [sta::max_capacitance_violation_count]
-set swapped 0
-foreach threshold_ps [list 300.0 200.0 140.0 100.0 70.0 50.0 35.0 $recovery_margin_ps] {
-  set batch {}
-  set remaining {}
-  foreach candidate $candidates {
-    lassign $candidate cell inst twin
-    if {[cell_slack $cell] >= $threshold_ps} {
-      lappend batch [list $cell $inst [$inst getMaster] $twin]
-      $inst swapMaster $twin
-    } else {
-      lappend remaining $candidate
-    }
-  }
-  set reverted 1
-  while {$reverted > 0} {
-    set reverted 0
-    set kept {}
-    foreach entry $batch {
-      lassign $entry cell inst original twin
-      if {[cell_slack $cell] < $recovery_margin_ps} {
-        $inst swapMaster $original
-        lappend remaining [list $cell $inst $twin]
-        incr reverted
-      } else {
-        lappend kept $entry
-      }
-    }
-    set batch $kept
-  }
-
-  # A batch that breaks a slew or capacitance limit, or lowers the worst
-  # setup or hold slack below its floor, is taken back whole
-  if {[sta::max_slew_violation_count] > $slew_violations
-      || [sta::max_capacitance_violation_count] > $cap_violations
-      || [sta::worst_slack_cmd max] < $setup_floor
-      || [sta::worst_slack_cmd min] < $hold_floor} {
-    foreach entry $batch {
-      lassign $entry cell inst original twin
-      $inst swapMaster $original
-      lappend remaining [list $cell $inst $twin]
-    }
-    set batch {}
-  }
-  set candidates $remaining
-  incr swapped [llength $batch]
-  puts [format "Recovery above %5.1f ps: %5d cells to RVT" $threshold_ps [llength $batch]]
-}
-puts "Cells recovered to RVT: $swapped"
-report_slack "after recovery"
-
-# ============================================================================
-# Fillers and results
-# ============================================================================
-
-# Fillers of all three flavours, because filler_placement matches the
-# implant of the cells beside each gap. Decap cells are left out after
-# routing, since their metal can break spacing to the wires.
-set fillers {}
-foreach flavour {R L SL} {
-  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -32,6 +32,11 @@ if {$::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both reset pins high while it shifts. A reset during shift
+# would clear the chains, and the reset synchronisers, which no chain passes,
+# are bypassed by test_mode.
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
+
 # ============================================================================
 # Variation
 # ============================================================================
