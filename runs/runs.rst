@@ -29,6 +29,8 @@ C5     Clock tree                      6752d04     -0.49     -0.0005     +8.1   
 C5     Global route (trial)            6752d04     -59.0     -6.06       -12.5       0         -      not read
 G6     Global route                    82bce65     +0.10     0.0         0 viol.     0         -      6,362
 R6     Detailed route                  82bce65     not read  not read    not read    0         0      6,362
+E6     ECO and recovery on R6          caa62bc     +10.77    0.0         +5.13       -         -      6,362
+S1     Whole sign-off of E6            caa62bc     +10.77    0.0         -52.1       -         13,030 6,274
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -301,4 +303,72 @@ The stage took 65 min at 8 threads while another build ran beside it. Its
 first database was deleted before the ECO stage, because the stage runner
 clears a stage's output before it runs and it was called to record the stage
 as built. The route was run again from the same G6 database.
+
+2.9 E6, ECO and threshold recovery on R6
+----------------------------------------
+
+The ECO stage extracted R6 and found nothing to repair: setup +10.50 ps at SS
+and hold +3.54 ps at FF, with the flow's extraction rules. The recovery then
+swapped LVT and SLVT cells to RVT in batches. In its first version the timing
+of the session drifted after swaps and swaps back: the stage reported
+-573 ps after recovery, while a fresh session on the written database read
++10.77 ps of setup and +5.13 ps of hold with no slew or capacitance violation,
+for 5,969 cells recovered. The recovery now reads the parasitics again before
+each decision, and a rerun on R6 recovered 6,628 cells with +10.86 ps and
++5.13 ps reported in the session. The Vt mix of E6 is SLVT 0.63% and RVT 95.38%
+of 41,197 logic cells.
+
+The final stage of E6 (fill, extraction, report and GDS) took 6 min 30 s.
+
+2.10 S1, first whole sign-off
+-----------------------------
+
+S1 is ``signoff run signoff/narok_tad.toml`` on the final database of E6,
+both modes and the SS, TT and FF corners, and took 18 min 34 s. Its verdict
+is SIGNOFF FAIL, with 21 checks passed::
+
+    FAIL  electrical   fail port_buffers: 11 ports meet logic with no buffer or pad between
+    FAIL  slack        fail hold/shift/SS: -0.052137 ns, core_rst_n to u_core_reset_sync.first_stage$_DFF_P_/D
+    FAIL  lvs          fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS
+    FAIL  drc          fail rule/V1.M2.EN.2: 12079 of 'enclosure of V1 by M2 on one side : 5nm'
+    FAIL  clocks       fail slew/func/TT: 82.228 ps (at most 60), u_lane2/u_log2/sum_e2[18]$_DFF_P_/CLK; 36 of 7067 pins over
+    FAIL  ir           fail drop/VSS: 16.254 % (at most 2), 114 mV at hold4940 (168.777, 57.78)
+    FAIL  ir           fail drop/VDD: 2.1394 % (at most 2), 15 mV at u_lane0/u_state_mem/u_macro (68.602, 98.16)
+    FAIL  routing      fail rules/Min_Area/M2: 15717
+    SIGNOFF FAIL narok_tad (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks, electrical, record
+
+Setup at SS is +10.77 ps in function and hold at FF +6.4 ps (+4.4 ps at SS).
+The diagnosis of each failure, and what follows, is given below.
+
+- Routing and DRC. The tool notes that no wire has a patch. The ECO stage
+  extracted parasitics in the session that wrote the database, and
+  ``extract_parasitics`` drops the router's patches, so the minimum-area and
+  enclosure patches were lost. Extraction now runs in sessions that write
+  only SPEF.
+- Port buffers. Eleven scan ports met a scan flop directly. The ECO stage now
+  buffers every bare port at the port and routes the changed nets
+  incrementally.
+- Hold in shift. The raw reset pins were timed as synchronous inputs into the
+  reset synchronisers. Shift mode now holds both reset pins high, as the
+  tester does.
+- Clock slew. One gated leaf of lane 2 reaches 82 ps at TT against 60 ps. The
+  tree is built without a slew target of its own, so the next clock-tree run
+  sets one.
+- IR drop. The VSS figure is confined to the top row below the notch at the
+  right edge, whose rail lies on the notch's edge and is fed from far away.
+  Elsewhere VSS stays under 19 mV in 99.9% of the pins. The power of the run
+  is 103.2 mW, of which 79.7 mW is the macros: their Liberty gives 6.19 mW
+  each, and the locked limits add 3 mW and 2 mW to that, while the
+  requirements give 3 mW and 2 mW as the whole figure for IR analysis. The
+  grid at that edge is the next floorplan fix.
+- LVS. Nine M2 shapes of the database are missing from the GDS. They are not
+  in the DEF from which the GDS is streamed, and their source has not been
+  found yet.
+- Record. ``runs/signoff.csv`` needs a row from a run with ``--record``.
+
+The project's own checks on E6 passed: insertion delay 437.3 ps and register
+skew 83.8 ps for ``core_clk`` at SS (macro clock leads 20.7 to 59.3 ps), the
+Vt mix, the floorplan and scan targets (54.87% over the L without the scan
+surcharge, 58.33% with it), and the four-state reset simulation of the final
+netlist.
 

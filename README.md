@@ -8,56 +8,73 @@ entropy sum of the current window in nine SRAM macros, and returns a verdict
 with one alarm bit per lane for every descriptor. It is one flat block on
 ASAP7, targeted at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Placed narok_tad: lane 0 blue, lane 1 green, lane 2 red, ingress and hash orange, registers purple](doc/figures/narok_tad_placed.png)
+![Routed narok_tad, M4 blue, M5 red, M6 green, M7 orange](doc/figures/narok_tad_routed.png)
 
-The picture is the placed database of run P5 (RTL of commit 82bce65): the L
-outline with the parser's notch in the upper right, the three lanes in their
-regions and their macros on the outer core edges.
+The picture is the routed layout of run E6 (RTL of commit 82bce65, flow of
+commit caa62bc), M4 to M7 only: the L outline with the parser's notch in the
+upper right, the M7 supply straps, and the lanes' macros on the top and bottom
+core edges, which the platform ships without layout.
 
 ## Status
 
-The design is **not signed off**. It has landed through detailed placement.
-The clock tree, routing, GDS and the whole sign-off run are open. The figures
-below come from the runs recorded in [runs/runs.rst](runs/runs.rst) and from
-the testbench and sign-off checks that CI runs. P5 is the RTL of commit 82bce65
-with chains stitched by location, where setup at SS is met after placement.
-P6 is the same RTL with the current flow (commit 717f1aa), whose chains are
-ordered by clock gate, and it misses by 51.9 ps on the same path family. C6 is
-the clock-tree stage of the current flow on P6, where setup and hold close in
-the stage's report; they are confirmed only after routing and extraction.
+The design is **not signed off**. The RTL is frozen (see below). The full-size
+design has been taken to GDS and through one whole sign-off run (S1), which
+ends SIGNOFF FAIL with 21 checks passed and 8 failed. Each failure is listed
+in `signoff/pending` with its figure and is described in
+[runs/runs.rst](runs/runs.rst), record 2.10. The figures below come from the
+runs named in the table: R6 is the detailed route of the current RTL with the
+flow of commit 82bce65 to d35fa3b, E6 its ECO and threshold-recovery stage in
+the version of commit caa62bc, and S1 the sign-off run on E6.
 
 The targets are compared with the measured results in the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | +0.7 ps after detailed placement (ideal clocks, placement parasitics); -51.9 ps with the current flow | P5, P6 |
-| Hold at FF (8 ps uncertainty) | slack >= 0 | -8.6 ps before the clock tree | P5 |
-| Standard cells | about 49,000 (estimate) | 38,706 synthesised, 37,588 placed logic cells before the clock tree | P5 |
-| Macros | nine | nine placed, 2,387.6 um2 | P5 |
-| Utilisation over the L | 52% | 51.99% at the first synthesis, 54.96% placed (scan flops add 514 um2) | P5 |
-| Outline | L, 3:2 box, notch 40% x 50% upper right | core 166.86 x 111.24 um, notch 66.74 x 55.62 um | P5 |
-| Signal layers | M1 to M7 | trial global route of P4: no overflow, M7 at 0.36%, setup -57.0 ps with its parasitics | P4 |
-| Loops (count, N, S) | one cycle each | worst slack 400.2, 247.5 and 656.5 ps | P5 |
-| After the clock tree | setup and hold >= 0 | setup +0.77 ps at SS, no hold violation at FF (stage report), 40,926 cells with 1,347 hold buffers; register skew 81 ps on the earlier RTL (C5) | C6 |
-| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | bench workload |
-| Latency, input to verdict register | <= 16 cycles | 14 | bench workload |
-| Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | signoff mutants |
-| Static IR drop | <= 2% per rail | not run | |
-| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | clock-tree stage only: SLVT 0.54%, RVT 80.93% | scripts/vt_mix.tcl on C6 |
-| DRC, LVS, antennas | clean | not run | |
-| Sign-off | SIGNOFF PASS | not run as a whole; function group and `--early` pass | |
+| core_clk setup at SS | 889 ps, slack >= 0 | +10.77 ps, extracted (function mode) | S1 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.4 ps in function; -52.1 ps in shift at the reset synchronisers (fixed in the shift constraints, not yet rerun) | S1 |
+| Standard cells | about 49,000 (estimate) | 38,706 synthesised, 37,623 placed, 41,197 routed logic cells | synthesis, P6, E6 |
+| Macros | nine | nine | S1 |
+| Utilisation over the L | 52% | 51.54% placed without the scan surcharge (55.00% with it), 54.87% and 58.33% routed | P6, E6 |
+| Outline | L, 3:2 box, notch 40% x 50% upper right | core 166.86 x 111.24 um, notch 66.744 x 55.62 um | check_floorplan |
+| Signal layers | M1 to M7 | M2 to M7, no global-route overflow, 0 violations after detailed route | G6, R6 |
+| Clock tree | own limits (plan 10.3) | insertion 437.3 ps, register skew 83.8 ps at SS; macro leads 20.7 to 59.3 ps | clock-tree script on E6 |
+| Clock slew at TT | 60 ps (sign-off) | 82.2 ps on 36 pins of one leaf of lane 2 | S1 |
+| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | S1 bench |
+| Latency, input to verdict register | <= 16 cycles | 14 | S1 bench |
+| Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | S1 coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | S1 mutants |
+| Power, workload | (figure) | 103.2 mW, of which 79.7 mW macros (Liberty plus the locked adder) | S1 |
+| Static IR drop | <= 2% per rail | VSS 16.25% at the right end of the row under the notch, VDD 2.14% | S1 |
+| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | SLVT 0.63%, RVT 95.38% (routed, not signed off) | vt-mix on E6 |
+| DRC, LVS, routing rules | clean | 13,030 DRC markers and 20,406 router markers, mostly from lost router patches; 9 M2 shapes missing from the GDS | S1 |
+| Scan shift, every chain | passes | 16 chains, 7,053 flops, passes on the final netlist | scan-shift on E6 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and the final netlist | reset-x on E6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | S1 |
 
 Closed: specification, interface and review documents, reference model, full
-RTL at `SEGMENTS` = 64, testbench with seven runs, constraints for both modes,
-floorplan, power grid, scan insertion (16 chains), placement, the scan shift
-simulation on the placed netlist, and CI.
+RTL at `SEGMENTS` = 64 (frozen), testbench with seven runs, constraints for
+both modes, floorplan, power grid, scan insertion (16 chains), placement, the
+clock tree with joined macro clocks, global and detailed routing, the ECO and
+threshold-recovery stage, GDS, the hand-off views target, and CI with coverage
+and mutants.
 
-Open (each listed in `signoff/pending`): timing after routing (the clock tree
-with the macro clock pins joined after it is built by the flow), routing, GDS, hand-off views,
-the whole sign-off run, the scan shift simulation, the four-state reset
-simulation of the final netlist (it passes on the RTL in CI), skew and
-insertion delay, and the Vt mix on a signed-off database.
+Open (each listed in `signoff/pending`): the router patches dropped by
+extraction (fixed in the flow, awaiting a rerun), bare scan ports and the
+shift-mode reset hold (fixed, awaiting a rerun), clock slew at TT, IR drop on
+VSS at the notch edge and on VDD by 0.14 points, nine M2 shapes missing from
+the GDS, and the sign-off record.
+
+### RTL freeze
+
+The RTL is frozen at `SEGMENTS` = 64 (doc/plan.rst, section 18). Synthesis
+gives 38,706 standard cells, placement 37,623 logic cells. The outline is a
+core box of 166.86 x 111.24 um with a notch of 66.744 x 55.62 um in the upper
+right, so the L's core area is 14,849.2 um2, and the die box is 171.18 x
+115.56 um (19,781.6 um2, 15,800.3 um2 for the L). Placed utilisation over the
+L is 55.00%, 51.54% without the scan surcharge. The cell count stays below
+the estimate of about 49,000, because `SEGMENTS` moves a lane by only about 60
+cells, and nothing is padded. From now on an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
 One mutant survives: inverting one bit of lane 1's bin relabels that lane's
 bins consistently, and since entropy does not depend on bin labels no port can
@@ -77,13 +94,34 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the four-state reset simulation of the RTL
-(`tests/reset_x/run.sh`, Icarus), the flow through detailed placement, the floorplan and
-scan target check (`scripts/check_floorplan.tcl`), the Vt mix, the function
-group of sign-off (`signoff run signoff/narok_tad.toml --only
-lock,design,bench,coverage,mutants`) and `signoff run --early` on the placed
-database. Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`,
-`final`, `picture`, `vt-mix`, `loop-slack`, `reset-x`, `scan-shift`. Builds go to `build/narok_tad/`.
-On a clean clone `make ci` took about 22 minutes at 8 threads.
+(`tests/reset_x/run.sh`, Icarus), the flow through detailed placement, the
+floorplan and scan target check (`scripts/check_floorplan.tcl`), the Vt mix,
+the function group of sign-off (`signoff run signoff/narok_tad.toml --only
+lock,design,bench,coverage,mutants`, coverage and mutants included) and
+`signoff run --early` on the placed database. On a clean clone `make ci` took
+about 22 minutes at 8 threads.
+
+The whole build and sign-off is:
+
+    make signoff
+
+It runs every stage to GDS and the hand-off views, then `signoff run
+signoff/narok_tad.toml` and the project's own checks: the floorplan and scan
+targets on the final database, insertion delay and skew (`make clock-tree`),
+the Vt mix, the four-state reset simulation of the RTL and of the final
+netlist, and the scan shift simulation through every chain of the final
+netlist. It fails when any of them fails.
+
+The stages are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`
+(port buffers, timing ECO, threshold recovery and fillers on the routed
+database) and `finish` (fill, extraction, final report and GDS). A stage runs
+again only when the content of its inputs or of an earlier stage changes, so a
+new checkout reuses `build/`. `make views` writes the hand-off views to
+`build/handoff/`: GDS, LEF, Liberty at SS and at FF (each written with only
+its corner loaded), the final netlist, SPEF, the SDC of both modes and the Vt
+mix report. `make power-sources` writes the IR feed points
+(`signoff/narok_tad.sources.toml`) from the floorplan, and `make
+layout-picture` draws the routed layout. Builds go to `build/narok_tad/`.
 
 ## Layout of the repository
 
@@ -94,7 +132,7 @@ On a clean clone `make ci` took about 22 minutes at 8 threads.
 | `model/` | Bit-exact reference model, table and vector generators |
 | `tests/` | Model tests; `tests/cases/` holds vector cases written by `model/gen_vectors.py` |
 | `flow/` | Flow settings, constraints by mode and Tcl hooks by stage |
-| `scripts/` | Own checks: floorplan and scan targets, outline sizing, Vt mix, layout picture |
+| `scripts/` | Own checks (floorplan and scan targets, clock tree, Vt mix), outline sizing, IR feed points, stage runner, pictures |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | Run table and records |
