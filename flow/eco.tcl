@@ -39,13 +39,50 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+# Nets of new, resized or moved cells, and of every cell within a few sites
+# of one. The router stopped on a neighbour's pin with no access point
+# (DRT-1231) when only the changed cells' nets were routed again.
+set neighbour_um 2.0
+
 proc changed_nets {before} {
-  set nets [dict create]
+  set dbu    [$::block getDbUnitsPerMicron]
+  set reach  [expr {round($::neighbour_um * $dbu)}]
+  set bin    [expr {10 * $dbu}]
+  set changed {}
+  array set bins {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+    set box  [$inst getBBox]
+    lappend bins([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $inst
     }
+  }
+
+  set touched [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![info exists bins($bx,$by)]} {
+          continue
+        }
+        foreach other $bins($bx,$by) {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+            dict set touched [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+
+  set nets [dict create]
+  foreach inst [dict values $touched] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -53,6 +90,7 @@ proc changed_nets {before} {
       }
     }
   }
+  puts "ECO cells changed: [llength $changed], with neighbours: [dict size $touched]"
   return [dict values $nets]
 }
 
@@ -133,7 +171,19 @@ if {$setup_violated || $hold_violated || [llength $bare_ports] > 0} {
   }
   puts "ECO nets routed again: [llength $nets]"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+
+  # Should the router still stop on a pin without access, every signal net
+  # is routed again on the incremental global route.
+  set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+  if {[catch {detailed_route {*}$route_arguments} message]} {
+    puts "ECO route stopped ($message), every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_arguments
+  }
   global_connect
 }
 

@@ -372,3 +372,22 @@ Vt mix, the floorplan and scan targets (54.87% over the L without the scan
 surcharge, 58.33% with it), and the four-state reset simulation of the final
 netlist.
 
+2.11 Own checks on bad inputs
+-----------------------------
+
+Each new check of the project was run once on an input that must fail it.
+
+========================  ==================================================  =====================================================
+Check                     Bad input                                           Result
+========================  ==================================================  =====================================================
+Four-state reset, netlist G6 netlist with the ``core_rst_n`` buffer driven X  ``RESET_X FAIL``, ``desc_ready`` unknown, exit 1
+Clock tree                G6 with its own skew limit of 89 ps at the time     ``CLOCK_TREE FAIL``, skew 98.2 ps, exit 1
+Clock tree                A SPEF path that does not exist                     ``clock_tree: FAIL no readable SPEF``, exit 1
+IR feed points            A database path that does not exist                 ``power_sources: FAIL``, exit 1
+Stage runner              A stage whose input file does not exist             ``missing input``, exit 1
+Scan shift                G6 traced by the first tracer, which lost chains    ``SCAN_SHIFT FAIL chain 1: length 465, expected 0``
+========================  ==================================================  =====================================================
+
+The scan shift simulation of the final netlist of E6 then passed on all 16
+chains: 13 of 465 flops, which invert, and two of 464 and one of 80, which do not.
+
