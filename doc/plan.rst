@@ -869,11 +869,16 @@ estimates.
 --------------------------
 
 Timing is repaired at every stage on both corners, setup at SS and hold at FF
-with a 10 ps hold margin. After detailed routing, a scripted ECO stage
-(``flow/eco.tcl``) extracts the routed database and repairs what is left. The
-cells that it adds or resizes are placed again, their nets lose their wires,
-and only those nets are routed again. The same stage then recovers leakage
+with a 10 ps hold margin. After detailed routing, a scripted ECO stage works on
+the routed database in four sessions. The first extracts it. The second
+(``flow/eco.tcl``) gives every signal port that meets logic directly a buffer
+of its own and repairs what timing is left. The cells that it adds, resizes or
+moves are placed again, and their nets and those of every cell within 2 um lose
+their wires and are routed again, while all other wires stay. The third
+extracts the result, and the fourth (``flow/recover.tcl``) recovers leakage
 (section 16) and places the fillers, before metal fill and the final report.
+Extraction never runs in a session that writes the database, because it drops
+the router's patches from the database in memory.
 
 
 15 Power grid and IR drop
