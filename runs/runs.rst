@@ -391,3 +391,34 @@ Scan shift                G6 traced by the first tracer, which lost chains    ``
 The scan shift simulation of the final netlist of E6 then passed on all 16
 chains: 13 of 465 flops, which invert, and two of 464 and one of 80, which do not.
 
+2.12 The ECO stage after S1, and the build from a clean clone
+-------------------------------------------------------------
+
+The ECO stage of commit e0e7c2c was first run on a copy of R6. It found 12
+ports without a buffer, buffered them, and repaired 61 hold endpoints with 63
+buffers. The hold misses were read on the ports' nets, whose extracted
+parasitics the new buffers had replaced, so they are an artefact of the
+session, and the buffers only add delay. Its incremental detailed route then
+stopped twelve minutes in::
+
+    [ERROR DRT-1231] Pin u_lane1/u_state_update/e3_band\[7\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a flop beside a new hold buffer, on the scan-enable net,
+which the ECO had not touched. Since commit af81270 the nets of every cell
+within 2 um of a changed cell are routed again as well (106 changed cells,
+3,975 with their neighbours, 5,331 nets), and a router stop falls back to
+routing every signal net again.
+
+``make signoff`` was started at 03:14 on a clean clone of commit caa62bc at 8
+threads, while the other runs of this record went on beside it. Its synthesis,
+floorplan, placement, clock tree and global route repeated the earlier ones
+exactly (the clock tree's arrivals and the global-route database were
+identical), and its detailed route took 72 min 13 s. Its ECO stage then
+stopped, because the clone had been brought to commit e0e7c2c, whose ECO
+needs an extraction that the running make did not know. The clone was brought
+to commit af81270 and ``make signoff`` started again at 05:02, reusing every
+stage up to the route by their content keys. Its ECO route took 6,561, 570
+and 416 violations through its first three iterations, and the run had not
+finished when this record was written, so the stage after it, the views and
+the sign-off run of the clean build are not yet recorded.
+

@@ -54,15 +54,17 @@ The targets are compared with the measured results in the following table.
 Closed: specification, interface and review documents, reference model, full
 RTL at `SEGMENTS` = 64 (frozen), testbench with seven runs, constraints for
 both modes, floorplan, power grid, scan insertion (16 chains), placement, the
-clock tree with joined macro clocks, global and detailed routing, the ECO and
-threshold-recovery stage, GDS, the hand-off views target, and CI with coverage
-and mutants.
+clock tree with joined macro clocks, global and detailed routing, the
+threshold recovery, GDS, and CI with coverage and mutants.
 
 Open (each listed in `signoff/pending`): the router patches dropped by
-extraction (fixed in the flow, awaiting a rerun), bare scan ports and the
-shift-mode reset hold (fixed, awaiting a rerun), clock slew at TT, IR drop on
-VSS at the notch edge and on VDD by 0.14 points, nine M2 shapes missing from
-the GDS, and the sign-off record.
+extraction, bare scan ports and the shift-mode reset hold (all three changed
+in the flow after S1 and not yet rerun to sign-off), clock slew at TT, IR drop
+on VSS at the notch edge and on VDD by 0.14 points, nine M2 shapes missing
+from the GDS, and the sign-off record. Also open: `make signoff` from a clean
+clone has reached the ECO stage of the current flow but not its end
+(runs/runs.rst, record 2.12), so the hand-off views (`make views`) have not
+been built yet.
 
 ### RTL freeze
 
