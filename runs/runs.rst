@@ -31,6 +31,8 @@ G6     Global route                    82bce65     +0.10     0.0         0 viol.
 R6     Detailed route                  82bce65     not read  not read    not read    0         0      6,362
 E6     ECO and recovery on R6          caa62bc     +10.77    0.0         +5.13       -         -      6,362
 S1     Whole sign-off of E6            caa62bc     +10.77    0.0         -52.1       -         13,030 6,274
+E7     ECO and recovery, clean clone   af81270     +12.03    0.0         +7.82       -         0      6,280
+S2     Whole sign-off of E7            af81270     +12.03    0.0         +9.06       -         0      6,280
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -417,8 +419,42 @@ identical), and its detailed route took 72 min 13 s. Its ECO stage then
 stopped, because the clone had been brought to commit e0e7c2c, whose ECO
 needs an extraction that the running make did not know. The clone was brought
 to commit af81270 and ``make signoff`` started again at 05:02, reusing every
-stage up to the route by their content keys. Its ECO route took 6,561, 570
-and 416 violations through its first three iterations, and the run had not
-finished when this record was written, so the stage after it, the views and
-the sign-off run of the clean build are not yet recorded.
+stage up to the route by their content keys. Its ECO route went from 6,561 violations
+through 570, 416 and 9 to none. The ECO stage (E7) took 70 min, the final
+stage 4 min 40 s and the views 1 min 38 s.
+
+2.13 E7 and S2, the clean-clone build to sign-off
+-------------------------------------------------
+
+E7 is the ECO stage of the clean clone at commit af81270: 12 port buffers and
+63 hold buffers, the ECO route clean, then 6,640 cells recovered to RVT. The
+stage reported +12.03 ps of setup and +7.82 ps of hold after recovery. The Vt
+mix of the final database is SLVT 0.61% and RVT 97.01% of 41,272 logic cells.
+
+S2 is the sign-off run of ``make signoff`` on E7. Routing, DRC, LVS,
+electrical and slack now pass, so the patches, the port buffers and the shift
+constraints did what was intended, and the nine shapes missing from the GDS
+in S1 were router patches as well. S2 failed only because the pending list of
+that commit still named those five checks::
+
+    fail pending/*: nothing fails under the pending row narok_tad:routing:*: remove the row
+    OPEN  clocks       fail slew/func/TT: 85.645 ps (at most 60), u_lane2/u_log2/sum_e2[18]$_DFF_P_/CLK; 35 of 7067 pins over
+    OPEN  ir           fail drop/VSS: 16.254 % (at most 2), 114 mV at hold4940 (168.777, 57.78)
+    OPEN  record       error run: runs/signoff.csv has no row for narok_tad
+    SIGNOFF FAIL narok_tad (not signed off): 20 passed; failed: routing, drc, lvs, slack, electrical; open: ir, clocks, record
+
+Setup is +12.03 ps at SS and hold +9.06 ps at FF in both modes, with 0 DRC
+and 0 router markers, and the workload power is 103.2 mW (1.17 mW leakage).
+The pending list was then narrowed to the three open checks, under which S2
+would read SIGNOFF OPEN. Of the project's own checks, the floorplan and scan
+targets (54.91% over the L without the scan surcharge), the Vt mix and the
+four-state reset simulation of the RTL and of E7's final netlist passed, and
+the clock-tree script
+failed on three macro clock leads just outside 20 to 60 ps (19.5, 19.8 and
+60.4 ps), with insertion 438.3 ps and skew 84.4 ps passing. The scan shift
+simulation of E7's netlist was still running when this record was written.
+
+The wall time of ``make signoff`` from the clean clone was 106 min to the
+stop at the ECO stage and 87 min from the restart to the sign-off verdict,
+at 8 threads with other runs beside it for most of the first part.
 

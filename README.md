@@ -11,60 +11,60 @@ ASAP7, targeted at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 ![Routed narok_tad, M4 blue, M5 red, M6 green, M7 orange](doc/figures/narok_tad_routed.png)
 
 The picture is the routed layout of run E6 (RTL of commit 82bce65, flow of
-commit caa62bc), M4 to M7 only: the L outline with the parser's notch in the
+commit caa62bc; E7 differs by 75 buffers), M4 to M7 only: the L outline with the parser's notch in the
 upper right, the M7 supply straps, and the lanes' macros on the top and bottom
 core edges, which the platform ships without layout.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The full-size
-design has been taken to GDS and through one whole sign-off run (S1), which
-ends SIGNOFF FAIL with 21 checks passed and 8 failed. Each failure is listed
-in `signoff/pending` with its figure and is described in
-[runs/runs.rst](runs/runs.rst), record 2.10. The figures below come from the
-runs named in the table: R6 is the detailed route of the current RTL with the
-flow of commit 82bce65 to d35fa3b, E6 its ECO and threshold-recovery stage in
-the version of commit caa62bc, and S1 the sign-off run on E6.
+The design is **not signed off**. The RTL is frozen (see below). `make
+signoff` has taken the full-size design from a clean clone to GDS, the
+hand-off views and a whole sign-off run (S2, flow of commit af81270). S2 has
+setup +12.03 ps at SS and hold +9.06 ps at FF in both modes, no DRC or router
+marker, and LVS, equivalence, crossings, bench, coverage and mutants passing.
+What stays open is clock slew at TT, static IR drop and the sign-off record,
+each in `signoff/pending` with its figure, and three macro clock leads of the
+project's own clock-tree check. S2 itself read SIGNOFF FAIL only because the
+pending list of its commit still named five checks that it passed; with the
+current list it reads SIGNOFF OPEN. The runs are recorded in
+[runs/runs.rst](runs/runs.rst), records 2.7 to 2.13.
 
 The targets are compared with the measured results in the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | +10.77 ps, extracted (function mode) | S1 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.4 ps in function; -52.1 ps in shift at the reset synchronisers (fixed in the shift constraints, not yet rerun) | S1 |
-| Standard cells | about 49,000 (estimate) | 38,706 synthesised, 37,623 placed, 41,197 routed logic cells | synthesis, P6, E6 |
-| Macros | nine | nine | S1 |
-| Utilisation over the L | 52% | 51.54% placed without the scan surcharge (55.00% with it), 54.87% and 58.33% routed | P6, E6 |
+| core_clk setup at SS | 889 ps, slack >= 0 | +12.03 ps, extracted | S2 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.06 ps, function and shift | S2 |
+| Standard cells | about 49,000 (estimate) | 38,706 synthesised, 37,623 placed, 41,272 routed logic cells | synthesis, P6, E7 |
+| Macros | nine | nine | S2 |
+| Utilisation over the L | 52% | 51.54% placed without the scan surcharge (55.00% with it), 54.91% and 58.37% routed | P6, E7 |
 | Outline | L, 3:2 box, notch 40% x 50% upper right | core 166.86 x 111.24 um, notch 66.744 x 55.62 um | check_floorplan |
-| Signal layers | M1 to M7 | M2 to M7, no global-route overflow, 0 violations after detailed route | G6, R6 |
-| Clock tree | own limits (plan 10.3) | insertion 437.3 ps, register skew 83.8 ps at SS; macro leads 20.7 to 59.3 ps | clock-tree script on E6 |
-| Clock slew at TT | 60 ps (sign-off) | 82.2 ps on 36 pins of one leaf of lane 2 | S1 |
-| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | S1 bench |
-| Latency, input to verdict register | <= 16 cycles | 14 | S1 bench |
-| Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | S1 coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | S1 mutants |
-| Power, workload | (figure) | 103.2 mW, of which 79.7 mW macros (Liberty plus the locked adder) | S1 |
-| Static IR drop | <= 2% per rail | VSS 16.25% at the right end of the row under the notch, VDD 2.14% | S1 |
-| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | SLVT 0.63%, RVT 95.38% (routed, not signed off) | vt-mix on E6 |
-| DRC, LVS, routing rules | clean | 13,030 DRC markers and 20,406 router markers, mostly from lost router patches; 9 M2 shapes missing from the GDS | S1 |
-| Scan shift, every chain | passes | 16 chains, 7,053 flops, passes on the final netlist | scan-shift on E6 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and the final netlist | reset-x on E6 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | S1 |
+| Signal layers | M1 to M7 | M2 to M7, no global-route overflow, 0 router markers | G6, S2 |
+| Clock tree | own limits (plan 10.3) | insertion 438.3 ps, register skew 84.4 ps at SS; macro leads 19.5 to 60.4 ps, three just outside 20 to 60 ps | clock-tree script on E7 |
+| Clock slew at TT | 60 ps (sign-off) | 85.6 ps on 35 pins of one gated leaf of lane 2 | S2 |
+| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | S2 bench |
+| Latency, input to verdict register | <= 16 cycles | 14 | S2 bench |
+| Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | S2 coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | S2 mutants |
+| Power, workload | (figure) | 103.2 mW, 1.17 mW leakage; 79.7 mW is macros (Liberty plus the locked adder) | S2 |
+| Static IR drop | <= 2% per rail | VSS 16.25% at the right end of the row under the notch, VDD 2.14% | S2 |
+| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | SLVT 0.61%, RVT 97.01% (final database, not signed off) | vt-mix on E7 |
+| DRC, LVS, routing rules | clean | 0 DRC markers beyond a stock block's, LVS and router checks pass | S2 |
+| Scan shift, every chain | passes | passes on all 16 chains of E6's final netlist | scan-shift on E6 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on the final netlists of E6 and E7 | reset-x |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale pending rows), OPEN with the current list | S2 |
 
 Closed: specification, interface and review documents, reference model, full
 RTL at `SEGMENTS` = 64 (frozen), testbench with seven runs, constraints for
 both modes, floorplan, power grid, scan insertion (16 chains), placement, the
-clock tree with joined macro clocks, global and detailed routing, the
-threshold recovery, GDS, and CI with coverage and mutants.
+clock tree with joined macro clocks, global and detailed routing, the ECO and
+threshold-recovery stage, GDS, the hand-off views, `make signoff` from a clean
+clone, and CI with coverage and mutants.
 
-Open (each listed in `signoff/pending`): the router patches dropped by
-extraction, bare scan ports and the shift-mode reset hold (all three changed
-in the flow after S1 and not yet rerun to sign-off), clock slew at TT, IR drop
-on VSS at the notch edge and on VDD by 0.14 points, nine M2 shapes missing
-from the GDS, and the sign-off record. Also open: `make signoff` from a clean
-clone has reached the ECO stage of the current flow but not its end
-(runs/runs.rst, record 2.12), so the hand-off views (`make views`) have not
-been built yet.
+Open (in `signoff/pending`): clock slew at TT (the tree needs a cluster or
+slew limit), IR drop on VSS at the notch edge and on VDD by 0.14 points (the
+locked macro adder also makes the macro power 79.7 mW where the requirements
+give 24 mW), the sign-off record, and the macro clock leads.
 
 ### RTL freeze
 
