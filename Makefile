@@ -176,10 +176,12 @@ scan-shift:
 # Every stage to GDS and the hand-off views, the sign-off command and the
 # project's own checks. Each check runs even when an earlier one fails, and
 # the target fails when any of them does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
+SIGNOFF_FLAGS ?=
 signoff: views
 	mkdir -p build/checks
 	@status=0; \
-	for check in "signoff run signoff/$(DESIGN).toml --out build/signoff/full" \
+	for check in "signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_FLAGS)" \
 	             "$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final" \
 	             "$(MAKE) --no-print-directory clock-tree" \
 	             "$(MAKE) --no-print-directory vt-mix" \

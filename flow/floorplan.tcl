@@ -33,10 +33,14 @@ puts "L outline: core [expr {($core_x1 - $core_x0) / double($dbu)}] x [expr {($c
 # Rows
 # ============================================================================
 
-# Rows that reach into the notch are shortened to end at its left edge
+# Rows that reach into the notch are shortened to end at its left edge.
+# So is the top row under the notch: its upper rail lies on the notch's
+# lower edge, where the M5 straps end at the keep-out, so that rail gets no
+# vias right of the notch's left edge. Fed only from there, it dropped
+# 114 mV at its far end.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $notch_y0} {
+  if {[$box yMax] < $notch_y0} {
     continue
   }
   set site      [$row getSite]
