@@ -67,18 +67,159 @@ proc walk_tree {root} {
 }
 
 # ============================================================================
+# Long leaves
+# ============================================================================
+
+# The builder puts a leaf's driver at its tap of the tree, which can stand
+# 50 to 70 um from registers that gather in a distant group. In S2 two such
+# leaves of lane 2 gave up to 85.6 ps of clock slew at TT, against 60. On a
+# leaf whose estimated slew at a register's clock pin exceeds leaf_slew_ps,
+# the registers farther than leaf_reach_um from the driver are split by
+# halving along the longer side until each group spans at most
+# group_span_um (half-perimeter). Each group gets a copy of the leaf's
+# driver at its centre, fed from the driver's own input, so that its
+# registers keep their number of stages and the tree its balance. The slow
+# corner's estimate read 2 to 8 ps above the typical one on these leaves.
+set leaf_slew_ps   50.0
+set leaf_reach_um  20.0
+set group_span_um  20.0
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] - x y
+  return [list $x $y]
+}
+
+proc group_span {terms} {
+  set xs {}
+  set ys {}
+  foreach term $terms {
+    lassign [pin_xy $term] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc split_groups {terms span_dbu} {
+  lassign [group_span $terms] x0 y0 x1 y1
+  if {[llength $terms] == 1 || ($x1 - $x0) + ($y1 - $y0) <= $span_dbu} {
+    return [list $terms]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set keyed {}
+  foreach term $terms {
+    lappend keyed [list [lindex [pin_xy $term] $axis] $term]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span_dbu] \
+                 [split_groups [lrange $sorted $half end] $span_dbu]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing
+
+# Worst slew at the register clock pins of each leaf, by net
+array unset leaf_slew
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+  set name [$net getName]
+  if {![info exists leaf_slew($name)] || $slew > $leaf_slew($name)} {
+    set leaf_slew($name) $slew
+  }
+}
+
+set dbu         [$block getDbUnitsPerMicron]
+set reach_dbu   [expr {round($leaf_reach_um * $dbu)}]
+set span_dbu    [expr {round($group_span_um * $dbu)}]
+set reach_index 0
+foreach name [lsort [array names leaf_slew]] {
+  if {$leaf_slew($name) <= $leaf_slew_ps} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts [format "Long leaf %s: %.1f ps, not driven by a buffer, left as it is" $name $leaf_slew($name)]
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set feed_net    [[$driver_inst findITerm A] getNet]
+  lassign [pin_xy $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+        || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set groups [split_groups $far $span_dbu]
+  foreach group $groups {
+    lassign [group_span $group] x0 y0 x1 y1
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] "clkbuf_reach_$reach_index"]
+    set leaf [odb::dbNet_create $block "clknet_reach_$reach_index"]
+    incr reach_index
+    $leaf setSigType CLOCK
+    $copy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $feed_net
+    [$copy findITerm Y] connect $leaf
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+  }
+  puts [format "Long leaf %s: %.1f ps, %d of its registers moved to %d copies of its driver" \
+    $name $leaf_slew($name) [llength $far] [llength $groups]]
+}
+puts "Long leaves: $reach_index driver copies added"
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 
 # Each macro clock pin left open by cts_prepare.tcl gets a buffer of its own
 # beside it, because the pin's 25 fF would slow a leaf of the tree. The
-# buffer is fed from the ungated tree at the buffer whose output, plus the
-# new stage, comes closest to 40 ps before the mean arrival at the registers
-# that drive the pin's inputs. Nearby buffers are preferred. The early clock
-# covers most of the macros' 50 ps input hold.
-set macro_lead_ps    40.0
-set distance_cost_ps 0.5
-set macro_buffer     [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+# buffer is fed from the ungated tree at a buffer whose output, plus the new
+# stage, comes no later than the target: 45 ps before the mean arrival at
+# the registers that drive the pin's inputs. Nearby buffers and a small
+# remainder are preferred, and the remainder is then taken up by pad buffers
+# ahead of the pin's buffer, one at a time, until the lead is within 8 ps of
+# the target. The early clock covers most of the macros' 50 ps input hold.
+# The target stands 5 ps above the plan's 40 ps because the routed and
+# repaired tree gave leads 4 to 12 ps under their values here.
+set macro_lead_ps     45.0
+set lead_tolerance_ps 8.0
+set ::late_allowance_ps 3.0
+set distance_cost_ps  0.5
+set max_pads          6
+set macro_buffer      [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set pad_buffer        [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -90,8 +231,9 @@ set macro_clock_inputs {
   wclk {waddr_in* wdata_in* wmask_in* wen_in}
 }
 
-# Tree buffer whose output arrival is nearest to a target, with a cost for
-# distance; with no target, the nearest one
+# Tree buffer whose output arrival is at most late_allowance_ps after a
+# target, at the least remainder plus a cost for distance; with no target,
+# the nearest one
 proc nearest_tree_buffer {target x y cost_per_um} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -103,10 +245,10 @@ proc nearest_tree_buffer {target x y cost_per_um} {
       set cost $distance
     } else {
       set arrival [clock_arrival $buffer Y]
-      if {$arrival eq ""} {
+      if {$arrival eq "" || $arrival > $target + $::late_allowance_ps} {
         continue
       }
-      set cost [expr {abs($arrival - $target) + $cost_per_um * $distance}]
+      set cost [expr {abs($target - $arrival) + $cost_per_um * $distance}]
     }
     if {$cost < $best_cost} {
       set best $buffer
@@ -117,6 +259,7 @@ proc nearest_tree_buffer {target x y cost_per_um} {
 }
 
 set macro_index 0
+set pad_index   0
 set stage_ps    ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -175,10 +318,53 @@ foreach inst [$block getInsts] {
       set stage_ps [expr {[clock_arrival $inst $clock_pin] - [clock_arrival $feed Y]}]
       [$buffer findITerm A] disconnect
     }
-    set feed [nearest_tree_buffer [expr {$target - $stage_ps}] $pin_x $pin_y $distance_cost_ps]
-    [$buffer findITerm A] connect [[$feed findITerm Y] getNet]
-    puts [format "Macro clock %s/%s from %s: about %.1f ps, target %.1f ps from %d registers" \
-      $name $clock_pin [$feed getName] [expr {[clock_arrival $feed Y] + $stage_ps}] $target $count]
+    # The stage's delay grows with the feed's distance, so a feed that
+    # leaves the lead short is replaced by an earlier one, up to three times
+    set mean  [expr {$sum / $count}]
+    set early 0.0
+    for {set try 0} {$try < 4} {incr try} {
+      set feed [nearest_tree_buffer [expr {$target - $stage_ps - $early}] $pin_x $pin_y $distance_cost_ps]
+      if {$feed eq ""} {
+        utl::error FLW 941 "No tree buffer is early enough for $name/$clock_pin"
+      }
+      [$buffer findITerm A] connect [[$feed findITerm Y] getNet]
+      estimate_parasitics -placement
+      set lead [expr {$mean - [clock_arrival $inst $clock_pin]}]
+      if {$lead >= $macro_lead_ps - $lead_tolerance_ps} {
+        break
+      }
+      set early [expr {$early + $macro_lead_ps - $lead}]
+      [$buffer findITerm A] disconnect
+    }
+    if {[[$buffer findITerm A] getNet] eq "NULL"} {
+      [$buffer findITerm A] connect [[$feed findITerm Y] getNet]
+      estimate_parasitics -placement
+      set lead [expr {$mean - [clock_arrival $inst $clock_pin]}]
+    }
+
+    # Pad buffers at the pin's buffer take up the remainder
+    set pads 0
+    while {$lead - $macro_lead_ps > $lead_tolerance_ps && $pads < $max_pads} {
+      set input_net [[$buffer findITerm A] getNet]
+      set pad     [odb::dbInst_create $block $pad_buffer "clkbuf_macro_pad_$pad_index"]
+      set pad_net [odb::dbNet_create $block "clknet_macro_pad_$pad_index"]
+      incr pad_index
+      $pad_net setSigType CLOCK
+      $pad setLocation $pin_x $pin_y
+      $pad setPlacementStatus PLACED
+      [$buffer findITerm A] disconnect
+      [$pad findITerm A] connect $input_net
+      [$pad findITerm Y] connect $pad_net
+      [$buffer findITerm A] connect $pad_net
+      incr pads
+      estimate_parasitics -placement
+      set lead [expr {$mean - [clock_arrival $inst $clock_pin]}]
+    }
+    puts [format "Macro clock %s/%s from %s with %d pads: lead %.1f ps over %d registers (target %.1f)" \
+      $name $clock_pin [$feed getName] $pads $lead $count $macro_lead_ps]
+    if {abs($lead - $macro_lead_ps) > $lead_tolerance_ps + 2 * $::late_allowance_ps} {
+      utl::warn FLW 942 [format "Macro clock %s/%s lead %.1f ps is off its target" $name $clock_pin $lead]
+    }
   }
 }
 
