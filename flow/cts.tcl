@@ -210,7 +210,8 @@ puts "Long leaves: $reach_index driver copies added"
 # the registers that drive the pin's inputs. Nearby buffers and a small
 # remainder are preferred, and the remainder is then taken up by pad buffers
 # ahead of the pin's buffer, one at a time, until the lead is within 8 ps of
-# the target. The early clock covers most of the macros' 50 ps input hold.
+# the target. A pad (about 25 ps) that would leave the lead farther from the
+# target is taken out again. The early clock covers most of the macros' 50 ps input hold.
 # The target stands 5 ps above the plan's 40 ps because the routed and
 # repaired tree gave leads 4 to 12 ps under their values here.
 set macro_lead_ps     45.0
@@ -356,9 +357,23 @@ foreach inst [$block getInsts] {
       [$pad findITerm A] connect $input_net
       [$pad findITerm Y] connect $pad_net
       [$buffer findITerm A] connect $pad_net
-      incr pads
       estimate_parasitics -placement
-      set lead [expr {$mean - [clock_arrival $inst $clock_pin]}]
+      set padded_lead [expr {$mean - [clock_arrival $inst $clock_pin]}]
+
+      # A pad that leaves the lead farther from its target is taken out
+      if {abs($padded_lead - $macro_lead_ps) > abs($lead - $macro_lead_ps)} {
+        [$buffer findITerm A] disconnect
+        [$pad findITerm A] disconnect
+        [$pad findITerm Y] disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        [$buffer findITerm A] connect $input_net
+        estimate_parasitics -placement
+        set lead [expr {$mean - [clock_arrival $inst $clock_pin]}]
+        break
+      }
+      set lead $padded_lead
+      incr pads
     }
     puts [format "Macro clock %s/%s from %s with %d pads: lead %.1f ps over %d registers (target %.1f)" \
       $name $clock_pin [$feed getName] $pads $lead $count $macro_lead_ps]
