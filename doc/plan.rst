@@ -629,6 +629,29 @@ Macro clock lead                       20 to 60 ps the 40 ps of section 14.2, wi
 The script ``scripts/clock_tree.tcl`` measures these figures on the extracted
 final database (``make clock-tree``).
 
+Two steps follow the tree builder in ``flow/cts.tcl``, both before the
+constraints are read again and timing is repaired.
+
+- Long leaves. The builder puts a leaf's driver at its tap of the tree, and
+  where a gate's registers gather in a few distant groups the tap can stand
+  50 to 70 um from them. Two such leaves of lane 2 gave 85.6 ps of clock slew
+  at TT in run S2, against the sign-off limit of 60 ps. On every leaf whose
+  estimated slew at a register's clock pin exceeds 50 ps at SS, the registers
+  farther than 20 um from the driver are split into groups of at most 20 um
+  (half-perimeter), and each group gets a copy of the driver at its centre,
+  fed from the driver's own input. The registers keep their number of
+  stages, so the builder's balance holds. A first form that added a buffer
+  behind the driver instead put up to 73 ps on those registers at the tree
+  step, and was not kept.
+- Macro clocks. Each macro clock pin gets its own BUFx6f, fed from the
+  ungated tree at a buffer no later than the target of 45 ps before the mean
+  arrival at the registers that drive the pin's inputs. A feed that leaves
+  the lead short is replaced by an earlier one, and a long lead is taken up
+  by BUFx2 pad stages of about 25 ps, each kept only when it brings the lead
+  closer to the target. The target stands 5 ps above section 14.2's 40 ps,
+  because in run S2 the routed and repaired tree gave leads 4 to 12 ps under
+  their values at the tree step.
+
 
 11 Resets
 =========
@@ -901,6 +924,12 @@ The IR analysis rests on the following assumptions.
 
 Each count macro is 33.6 um tall and each state macro 28.0 um, so every macro
 lies under at least one M8 strap of each net.
+
+The M5 to M7 straps end at the notch's keep-out, so a rail that lies on the
+notch's lower edge gets no vias right of the notch's left edge. In run S2 the
+top row under the notch took its VSS from such a rail, fed only from its left
+end, and its far cells dropped 114 mV. That row is therefore shortened to the
+notch's left edge like the rows above it, which leaves 18 um2 of row unused.
 
 
 16 Threshold voltage mix

@@ -33,6 +33,11 @@ E6     ECO and recovery on R6          caa62bc     +10.77    0.0         +5.13  
 S1     Whole sign-off of E6            caa62bc     +10.77    0.0         -52.1       -         13,030 6,274
 E7     ECO and recovery, clean clone   af81270     +12.03    0.0         +7.82       -         0      6,280
 S2     Whole sign-off of E7            af81270     +12.03    0.0         +9.06       -         0      6,280
+T1     Clock tree (trial) on P6        82bce65     not read  not read    not read    -         -      not read
+T2     Clock tree (trial) on P6        82bce65     +1.44     0.0         +9.73       -         -      not read
+P7     Detailed placement              82bce65     -39.5     -0.39       +2.73       not run   -      5,871
+C7     Clock tree                      82bce65     -4.34     -0.0044     +2.27       -         -      6,378
+G7     Global route                    82bce65     +0.01     0.0         +9.45       0         -      6,403
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -457,4 +462,65 @@ simulation of E7's netlist was still running when this record was written.
 The wall time of ``make signoff`` from the clean clone was 106 min to the
 stop at the ECO stage and 87 min from the restart to the sign-off verdict,
 at 8 threads with other runs beside it for most of the first part.
+
+2.14 T1 and T2, clock slew trials on P6
+---------------------------------------
+
+S2's clock slew came from two leaves of lane 2's ``clock_e2``. Before any
+change, the slew at TT was read on C6's database with placement parasitics
+(TT Liberty of the three thresholds, the platform's wire settings): 87.2 ps at
+``u_lane2/u_log2/sum_e2[18]$_DFF_P_/CLK``, 30 of 7,111 clock pins over
+60 ps, against 85.6 ps at the same pin in S2 after routing. The estimate at
+the tree step is therefore a fair stand-in for the routed figure. The
+worst leaf, ``clknet_4_2__leaf_u_lane2/clock_e2``, is driven by a BUFx24 at
+(120.45, 37.94) um, and its 20 registers lie at x 82.8 to 91.7 and y 2.3 to
+12.6 um: the driver stands at the builder's tap of the tree, 64 um from the
+group's centre, not at the group.
+
+T1 ran the tree step on P6 with ``-sink_clustering_max_diameter 20`` added.
+The builder chose clusters of 30 at 20 um, and the worst slew was 87.2 ps at
+the same pin, unchanged, since the leaf's wire runs from the tap to the group
+and not within it. The option was not kept.
+
+T2 ran the tree step on P6 with a buffer added behind the driver of every
+clock net whose registers or clock gates lay beyond 20 um from it (68 nets,
+78 buffers). The worst slew at TT fell to 30.9 ps, with no pin over 60 ps,
+but the arrival rose by up to 73 ps (``u_lane1/d_config_band[0]``, 464.4 to
+537.4 ps at SS), and the latest gated register reached 520 ps, above the
+500 ps insertion limit, because clock gates had moved behind new buffers and
+their registers then passed two more stages. That form was not kept either.
+
+The tree step now copies the leaf's driver instead: on each leaf whose
+estimated slew at SS exceeds 50 ps at a register clock pin, the registers
+beyond 20 um from the driver are split into groups of at most 20 um, and
+each group gets a copy of the driver at its centre, fed from the driver's
+input, so that no register passes an extra stage and clock gates are left
+alone. On P7's placement the worst leaf before the step read 110.5 ps at SS
+(``clknet_3_2_0_u_lane2/clock_e3``, the flow's own estimate), and after it
+the worst estimate at TT on C7's database was 46.5 ps
+(``u_lane1/u_state_update/e2_band[7]$_DFF_P_/CLK``), with no pin over 60 ps.
+
+2.15 P7 to G7, the row under the notch and the new tree step
+------------------------------------------------------------
+
+P7 is the placement of commit 3128df1, whose floorplan shortens the top row
+under the notch to the notch's left edge. In S2 that row's upper VSS rail
+lay on the notch's lower edge, where the M5 straps end at the keep-out: on
+the floorplan database the rail at y = 57.78 um had no vias right of
+x = 102.3 um, while the VDD rail below it, at 57.51 um, had its vias at
+every M5 strap. The floorplan and scan target check passed on P7, at 51.56%
+over the L without the scan surcharge (55.03% with it).
+
+C7 is the tree step of commit cdfadd8. It copied the drivers of 14 leaves
+(25 copies) and joined the 18 macro clock pins with leads of 28.7 to 52.4 ps
+at the tree step, two of them through one pad each. One pad, on lane 2's
+``u_count_mem_lo`` read clock, took a lead from above 60 ps to 28.7 ps and
+was kept as the closer of the two; the pad stage costs about 25 to 33 ps,
+which is the step left between choices. The register arrivals spread over
+380.4 to 477.4 ps late at SS (C6: 381.0 to 465.9 ps). Repair inserted 45
+buffers and 2,117 hold buffers and left -4.34 ps on one endpoint.
+
+G7 is the global route of C7: no overflow, 292,522 um of wire, and after
+repair (26 buffers, 290 hold buffers) +0.01 ps of setup and +9.45 ps of hold.
+Detailed routing was started on it.
 

@@ -29,6 +29,16 @@ pending list of its commit still named five checks that it passed; with the
 current list it reads SIGNOFF OPEN. The runs are recorded in
 [runs/runs.rst](runs/runs.rst), records 2.7 to 2.13.
 
+The flow at the head (commits 3128df1 to cdfadd8) carries the fixes for the
+open items, and its build from a clean clone had reached detailed routing
+when this was written: the top row under the notch is shortened so that no
+cell takes VSS from the rail on the notch edge, and the tree step copies the
+driver of a long leaf to its far registers and joins the macro clocks by the
+measured lead (doc/plan.rst, sections 10.3 and 15). Its global route, G7, has
+no overflow, +0.01 ps of setup and +9.45 ps of hold, and the worst clock slew
+estimated at TT on its tree is 46.5 ps (records 2.14 and 2.15). The table
+below still gives S2's figures until that run is signed off.
+
 The targets are compared with the measured results in the following table.
 
 | Target | Specification | Measured | Source |
@@ -61,8 +71,9 @@ clock tree with joined macro clocks, global and detailed routing, the ECO and
 threshold-recovery stage, GDS, the hand-off views, `make signoff` from a clean
 clone, and CI with coverage and mutants.
 
-Open (in `signoff/pending`): clock slew at TT (the tree needs a cluster or
-slew limit), IR drop on VSS at the notch edge and on VDD by 0.14 points (the
+Open (in `signoff/pending`): clock slew at TT (fixed in the tree step at the
+head, not yet confirmed after routing), IR drop on VSS at the notch edge
+(fixed in the floorplan at the head, not yet confirmed) and on VDD by 0.14 points (the
 locked macro adder also makes the macro power 79.7 mW where the requirements
 give 24 mW), the sign-off record, and the macro clock leads.
 
