@@ -38,6 +38,9 @@ T2     Clock tree (trial) on P6        82bce65     +1.44     0.0         +9.73  
 P7     Detailed placement              82bce65     -39.5     -0.39       +2.73       not run   -      5,871
 C7     Clock tree                      82bce65     -4.34     -0.0044     +2.27       -         -      6,378
 G7     Global route                    82bce65     +0.01     0.0         +9.45       0         -      6,403
+R7     Detailed route                  82bce65     +8.10     0.0         +5.79       0         0      6,403
+E8     ECO and recovery on R7          cdfadd8     +8.63     0.0         +9.17       -         645    6,322
+S3     Whole sign-off of E8            cdfadd8     +8.63     0.0         +9.07       -         0      6,322
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -522,5 +525,74 @@ buffers and 2,117 hold buffers and left -4.34 ps on one endpoint.
 
 G7 is the global route of C7: no overflow, 292,522 um of wire, and after
 repair (26 buffers, 290 hold buffers) +0.01 ps of setup and +9.45 ps of hold.
-Detailed routing was started on it.
+
+R7 is the detailed route of G7: 0 violations after its iterations, 223,340 um
+of wire, 58 min at 8 threads. The ECO stage read it, extracted, at +8.10 ps
+of setup at SS and +5.79 ps of hold at FF, with 13 ports still unbuffered.
+Its hold repair added 79 buffers, and 591 changed cells with 6,270
+neighbours sent 7,675 nets to be routed again.
+
+2.16 E8 and S3, the fixed flow to sign-off
+------------------------------------------
+
+E8 is the ECO stage on R7, in the clean clone at commit cdfadd8. It buffered
+the 13 bare ports and added 79 hold buffers. Its incremental detailed route
+stopped on DRT-1231 (a pin without access point), and the fallback then
+routed every signal net again on the incremental global route. That route
+did not converge: it held at 646 and then 645 markers from its fifth
+iteration to its last, and wrote the database with them::
+
+    ECO route stopped (DRT-1231), every signal net is routed again
+    [INFO DRT-0199]   Number of violations = 13123.
+    [INFO DRT-0199]   Number of violations = 647.
+    [INFO DRT-0199]   Number of violations = 645.
+
+The 645 markers (251 metal spacing, 198 recheck, 130 end-of-line keep-out,
+38 shorts, 22 end-of-line spacing, 6 cut spacing) are spread over the die;
+145 of them involve a clock net. Recovery then moved 6,505 cells to RVT,
+from +7.73 to +8.63 ps of setup and +8.91 to +9.17 ps of hold in the stage's
+own timing. The E8 row's DRC column is the router's count.
+
+S3 is the whole sign-off of E8 from ``make signoff SIGNOFF_FLAGS=--record``::
+
+    FAIL  clocks       fail pending/slew/*: nothing fails under the pending row narok_tad:clocks:slew/*: remove the row
+    OPEN  ir           fail drop/VSS: 2.433 % (at most 2), 17 mV at u_lane2/u_state_mem/u_macro (110.938, 16.08)
+                       fail drop/VDD: 2.1413 % (at most 2), 15 mV at u_lane0/u_state_mem/u_macro (68.602, 98.16)
+    FAIL  record       fail pending/*: nothing fails under the pending row narok_tad:record: remove the row
+            note: 18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL narok_tad (not signed off): 26 passed; failed: clocks, record; open: ir
+
+Clock slew at TT is now 50.7 ps at the worst pin
+(``u_lane1/u_state_update/e2_count[2]$_DFF_P_/CLK``), no pin over 60 ps, so
+the copied drivers held after routing. The drop on VSS fell from 114 mV at
+the notch edge to 17 mV, and the worst point is now at a macro's pins, where
+the locked macro adder counts 79.7 mW for the nine macros. Setup is +8.63 ps
+at SS and hold +9.07 ps at FF in both modes; routing, DRC (44 of 216
+windows, no marker beyond the 15,753 of the stock rules), LVS, equivalence,
+crossings, bench, coverage and mutants pass. Workload power is 103.3 mW with
+1.17 mW of leakage. S3 failed only on the two pending rows it had cleared;
+with those rows removed it reads SIGNOFF OPEN on IR drop alone. The record
+run wrote ``runs/signoff.csv``.
+
+The project's own checks on E8:
+
+- clock tree: passes, insertion 432.4 ps, register skew 83.5 ps at SS, macro
+  leads 24.7 to 48.3 ps;
+- Vt mix: passes, SLVT 0.72% and RVT 96.57% of 41,784 logic cells;
+- four-state reset simulation of the RTL and of the final netlist: passes;
+- scan shift through all 16 chains of the final netlist: passes;
+- floorplan and scan targets on the final database: fails on utilisation,
+  55.19% over the L without the scan surcharge (58.65% with it) against
+  52 +/- 3. Placement was at 51.56%; the tree step's 2,117 hold buffers and
+  the ECO's 79 make most of the growth (S2's final database read 54.91%).
+
+A second DRC run of sign-off alone, ``--only drc --seed 7`` on another 44
+windows, also passed (15,204 stock markers, none judged). The router's 645
+markers are therefore not seen by sign-off's checks as run here, on 88 of
+the 216 windows at most, and they stand as an open item. The cause to address next is the fallback: it
+reroutes every net on the incremental guides, which did not converge here,
+where destroying only the wires of the nets that DRT-1231 names and routing
+again was the smaller step. In the clone, ``make place`` took 17 min
+(synthesis, floorplan, placement), and ``make signoff`` then took 3 h 53 min
+from the tree step to the last own check, at 8 threads.
 

@@ -10,72 +10,75 @@ ASAP7, targeted at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
 ![Routed narok_tad, M4 blue, M5 red, M6 green, M7 orange](doc/figures/narok_tad_routed.png)
 
-The picture is the routed layout of run E6 (RTL of commit 82bce65, flow of
-commit caa62bc; E7 differs by 75 buffers), M4 to M7 only: the L outline with the parser's notch in the
+The picture is the routed layout of run E8 (RTL of commit 82bce65, flow of
+commit cdfadd8), M4 to M7 only: the L outline with the parser's notch in the
 upper right, the M7 supply straps, and the lanes' macros on the top and bottom
 core edges, which the platform ships without layout.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below). `make
-signoff` has taken the full-size design from a clean clone to GDS, the
-hand-off views and a whole sign-off run (S2, flow of commit af81270). S2 has
-setup +12.03 ps at SS and hold +9.06 ps at FF in both modes, no DRC or router
-marker, and LVS, equivalence, crossings, bench, coverage and mutants passing.
-What stays open is clock slew at TT, static IR drop and the sign-off record,
-each in `signoff/pending` with its figure, and three macro clock leads of the
-project's own clock-tree check. S2 itself read SIGNOFF FAIL only because the
-pending list of its commit still named five checks that it passed; with the
-current list it reads SIGNOFF OPEN. The runs are recorded in
-[runs/runs.rst](runs/runs.rst), records 2.7 to 2.13.
-
-The flow at the head (commits 3128df1 to cdfadd8) carries the fixes for the
-open items, and its build from a clean clone had reached detailed routing
-when this was written: the top row under the notch is shortened so that no
-cell takes VSS from the rail on the notch edge, and the tree step copies the
-driver of a long leaf to its far registers and joins the macro clocks by the
-measured lead (doc/plan.rst, sections 10.3 and 15). Its global route, G7, has
-no overflow, +0.01 ps of setup and +9.45 ps of hold, and the worst clock slew
-estimated at TT on its tree is 46.5 ps (records 2.14 and 2.15). The table
-below still gives S2's figures until that run is signed off.
-
-The targets are compared with the measured results in the following table.
+signoff SIGNOFF_FLAGS=--record` took the full-size design in a clean clone
+of commit cdfadd8 to GDS, the hand-off views and a whole sign-off run (S3),
+and wrote `runs/signoff.csv`. S3 has setup +8.63 ps at SS, hold +9.07 ps at
+FF in both modes, clock slew 50.7 ps at TT, and routing, DRC, LVS,
+equivalence, crossings, bench, coverage and mutants passing. It read SIGNOFF
+FAIL only because its pending list still named the clock slew and the record,
+which it cleared; with the current list it reads SIGNOFF OPEN on static IR
+drop alone. That drop lies at macro pins, where the locked macro adder
+counts 79.7 mW for the nine macros against the 24 mW that the requirements
+give (see Open). Two of the project's own findings stay open: the ECO
+route's 645 router markers, which sign-off's checks did not see, and the
+routed utilisation of 55.19% against 52 +/- 3. The runs are recorded in
+[runs/runs.rst](runs/runs.rst), records 2.14 to 2.16; all figures below come
+from S3 and the own checks on its database (E8) unless the row says
+otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | +12.03 ps, extracted | S2 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.06 ps, function and shift | S2 |
-| Standard cells | about 49,000 (estimate) | 38,706 synthesised, 37,623 placed, 41,272 routed logic cells | synthesis, P6, E7 |
-| Macros | nine | nine | S2 |
-| Utilisation over the L | 52% | 51.54% placed without the scan surcharge (55.00% with it), 54.91% and 58.37% routed | P6, E7 |
+| core_clk setup at SS | 889 ps, slack >= 0 | +8.63 ps, extracted | S3 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.07 ps, function and shift | S3 |
+| Standard cells | about 49,000 (estimate) | 38,706 synthesised, 40,685 placed (scan and buffers), 41,784 routed logic cells | synthesis, P7, E8 |
+| Macros | nine | nine | S3 |
+| Utilisation over the L | 52% | 51.56% placed without the scan surcharge (55.03% with it); 55.19% and 58.65% routed, over the +/- 3 band | P7, E8 |
 | Outline | L, 3:2 box, notch 40% x 50% upper right | core 166.86 x 111.24 um, notch 66.744 x 55.62 um | check_floorplan |
-| Signal layers | M1 to M7 | M2 to M7, no global-route overflow, 0 router markers | G6, S2 |
-| Clock tree | own limits (plan 10.3) | insertion 438.3 ps, register skew 84.4 ps at SS; macro leads 19.5 to 60.4 ps, three just outside 20 to 60 ps | clock-tree script on E7 |
-| Clock slew at TT | 60 ps (sign-off) | 85.6 ps on 35 pins of one gated leaf of lane 2 | S2 |
-| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | S2 bench |
-| Latency, input to verdict register | <= 16 cycles | 14 | S2 bench |
-| Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | S2 coverage |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | S2 mutants |
-| Power, workload | (figure) | 103.2 mW, 1.17 mW leakage; 79.7 mW is macros (Liberty plus the locked adder) | S2 |
-| Static IR drop | <= 2% per rail | VSS 16.25% at the right end of the row under the notch, VDD 2.14% | S2 |
-| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | SLVT 0.61%, RVT 97.01% (final database, not signed off) | vt-mix on E7 |
-| DRC, LVS, routing rules | clean | 0 DRC markers beyond a stock block's, LVS and router checks pass | S2 |
-| Scan shift, every chain | passes | passes on all 16 chains of E6's final netlist | scan-shift on E6 |
-| Four-state reset simulation | no control output unknown | passes on the RTL and on the final netlists of E6 and E7 | reset-x |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale pending rows), OPEN with the current list | S2 |
+| Signal layers | M1 to M7 | M2 to M7, no global-route overflow | G7 |
+| Router markers | none | 0 after R7's detailed route; 645 after E8's ECO route (open) | R7, E8 |
+| Clock tree | own limits (plan 10.3) | insertion 432.4 ps, register skew 83.5 ps at SS, macro leads 24.7 to 48.3 ps | clock-tree script on E8 |
+| Clock slew at TT | 60 ps (sign-off) | 50.7 ps, no pin over | S3 |
+| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (10,300 accepted in 10,560 cycles, 65 closes) | S3 bench |
+| Latency, input to verdict register | <= 16 cycles | 14 | S3 bench |
+| Coverage | 90% lines and branches | 99.4% lines, 98.0% branches | S3 coverage |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | S3 mutants |
+| Power, workload | (figure) | 103.3 mW, 1.17 mW leakage; 79.7 mW is macros (Liberty plus the locked adder) | S3 |
+| Static IR drop | <= 2% per rail | VSS 2.43%, VDD 2.14%, both at macro pins (S2: VSS 16.25% at the notch edge) | S3 |
+| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | SLVT 0.72%, RVT 96.57% (final database, not signed off) | vt-mix on E8 |
+| DRC, LVS, routing rules | clean | sign-off DRC on 44 of 216 windows (and 44 more by seed 7), LVS and routing checks pass | S3 |
+| Scan shift, every chain | passes | passes on all 16 chains of E8's final netlist | scan-shift on E8 |
+| Four-state reset simulation | no control output unknown | passes on the RTL and on E8's final netlist | reset-x |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale pending rows), OPEN with the current list | S3 |
 
 Closed: specification, interface and review documents, reference model, full
 RTL at `SEGMENTS` = 64 (frozen), testbench with seven runs, constraints for
 both modes, floorplan, power grid, scan insertion (16 chains), placement, the
-clock tree with joined macro clocks, global and detailed routing, the ECO and
+clock tree with joined macro clocks and copied long-leaf drivers, clock slew,
+the drop at the notch edge, global and detailed routing, the ECO and
 threshold-recovery stage, GDS, the hand-off views, `make signoff` from a clean
-clone, and CI with coverage and mutants.
+clone, the sign-off record, and CI with coverage and mutants.
 
-Open (in `signoff/pending`): clock slew at TT (fixed in the tree step at the
-head, not yet confirmed after routing), IR drop on VSS at the notch edge
-(fixed in the floorplan at the head, not yet confirmed) and on VDD by 0.14 points (the
-locked macro adder also makes the macro power 79.7 mW where the requirements
-give 24 mW), the sign-off record, and the macro clock leads.
+Open (in `signoff/pending`):
+
+- IR drop on VSS (2.43%) and VDD (2.14%) at macro pins. The locked
+  `macro_mw` is added by sign-off to the 6.19 mW per macro that the macros'
+  Liberty already gives, so IR runs with 79.7 mW of macro power where the
+  requirements give 3 mW per count macro and 2 mW per state macro as the
+  whole figure. The limit misstates the requirements; a denser grid over the
+  macros would be the design's own answer and needs a new floorplan run.
+- The ECO route's 645 router markers (record 2.16): its fallback rerouted
+  every net on the incremental guides and did not converge. Sign-off's
+  routing and DRC checks, on the windows they ran, found none of them.
+- Routed utilisation 55.19% over the L against 52 +/- 3 (own check), from
+  the tree step's 2,117 hold buffers.
 
 ### RTL freeze
 
@@ -123,7 +126,9 @@ signoff/narok_tad.toml` and the project's own checks: the floorplan and scan
 targets on the final database, insertion delay and skew (`make clock-tree`),
 the Vt mix, the four-state reset simulation of the RTL and of the final
 netlist, and the scan shift simulation through every chain of the final
-netlist. It fails when any of them fails.
+netlist. It fails when any of them fails. `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, the figures that
+sign-off's record check compares later runs with; the file is committed.
 
 The stages are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`
 (port buffers, timing ECO, threshold recovery and fillers on the routed
