@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 98000
+cells = 80000
 
 [limits]
 ir_drop_pct = 2.0
@@ -78,3 +78,7 @@ max = 16
 figure = "descriptor_rate"
 value = "bench_accepted / (bench_cycles - 4 * bench_windows_closed)"
 min = 0.999
+
+[[goal]]
+figure = "die_area_um2"
+max = 20500
