@@ -68,7 +68,10 @@
       "+test=config",
       "+test=apb",
       "+test=resets",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=power_up +verilator+rand+reset+2",
+      "+test=power_up +seed=2 +verilator+rand+reset+2",
+      "+test=bridge_resets"
     ]
   },
   "spec": "doc/plan.rst",

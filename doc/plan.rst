@@ -954,22 +954,71 @@ The reference model and the table generator come before the RTL. The
 self-checking testbench is written from the Interface Specification, and its
 runs are listed in the following table.
 
-==========  ====================================================================
-Run         Covers
-==========  ====================================================================
-workload    Sustained traffic with window closes, throughput and activity for
-            power
-hazards     Same counter, same word and same group at every distance in flight,
-            and baseline writes followed by their group
-closes      Window closes with younger descriptors of the group, consecutive
-            closes, lowered W, report capture
-config      Baseline writes under full traffic, and the bounded wait with no
-            free slot
-apb         Every register, refused accesses, W1C against new events
-resets      Each reset alone and together, in mid-traffic, at minimum length, in
-            each cycle of a bridge transfer, and the first access after each one
-vectors     Vectors from the reference model, bit-exact
-==========  ====================================================================
+=============  =================================================================
+Run            Covers
+=============  =================================================================
+workload       Sustained traffic with window closes, throughput and activity for
+               power
+hazards        Same counter, same word and same group at every distance in
+               flight, and baseline writes followed by their group
+closes         Window closes with younger descriptors of the group, consecutive
+               closes, lowered W, report capture
+config         Baseline writes under full traffic, and the bounded wait with no
+               free slot
+apb            Every register, refused accesses, W1C against new events
+resets         Each reset alone and together, in mid-traffic, at minimum length,
+               in each cycle of a bridge transfer, and the first access after
+               each one
+vectors        Vectors from the reference model, bit-exact
+power_up       Both resets from a random start of every flop and macro, released
+               in either order, then each reset alone and both together
+bridge_resets  Each reset alone and both together at every offset of a bridge
+               transfer, and the access that follows each one
+=============  =================================================================
+
+The two ``power_up`` runs add ``+verilator+rand+reset+2``, so that every flop
+and macro word starts random. Seed 1 releases ``apb_rst_n`` first and seed 2
+releases ``core_rst_n`` first. Every reset in the runs lasts its minimum length
+of the Interface Specification, section 9.6, which is 64 ``core_clk`` cycles
+for ``core_rst_n`` and four ``apb_clk`` cycles for ``apb_rst_n``, except the
+``apb_rst_n`` of ``power_up`` seed 2, which is held until 8 ``core_clk`` cycles
+after ``core_rst_n`` rises. The reset cases of the requirements are covered by
+the runs in the following table.
+
+=================================================  ===========================
+Case                                               Runs
+=================================================  ===========================
+``core_rst_n`` alone in mid-traffic                ``resets``, ``power_up``
+``apb_rst_n`` alone in mid-traffic                 ``resets``, ``power_up``
+Descriptors offered through a core reset           ``resets``, ``power_up``
+Descriptors offered from the first cycle after it  ``resets``, ``power_up``
+Core register access in the first APB cycle        ``resets``, ``power_up``,
+after ``core_rst_n`` rises                         ``bridge_resets``
+First access after ``apb_rst_n`` rises             ``resets``, ``power_up``,
+                                                   ``bridge_resets``
+Access held through ``apb_rst_n``                  ``power_up``
+Both resets together at minimum length             ``resets``, ``power_up``,
+                                                   ``bridge_resets``
+Random start of flops and macros                   ``power_up``
+``core_rst_n`` in each cycle of a bridge transfer  ``bridge_resets`` (every
+                                                   ``core_clk`` cycle),
+                                                   ``resets`` (every third)
+Both resets in each cycle of a bridge transfer     ``bridge_resets`` (every
+                                                   ``core_clk`` cycle),
+                                                   ``resets`` (``apb_clk``
+                                                   cycles 1 to 8)
+``apb_rst_n`` in each cycle of a bridge transfer   ``resets`` (``apb_clk``
+                                                   cycles 1 to 12),
+                                                   ``bridge_resets``
+=================================================  ===========================
+
+In ``bridge_resets`` a transfer starts at an ``apb_clk`` falling edge, and the
+reset pin falls a whole number of ``core_clk`` cycles later. The offsets run
+from the setup edge to four ``apb_clk`` cycles after the answer of an
+undisturbed write, which covers the fall of req and of ack. Writes of
+IRQ_ENABLE and reads of SEED_LENGTH alternate from one offset to the next. After
+each reset the run checks that a write was not performed late and that a read
+returned the response taken before the reset.
 
 The workload run prints the figures ``cycles``, ``accepted``,
 ``windows_closed`` and ``latency_cycles`` as FIGURE lines. ``cycles`` counts

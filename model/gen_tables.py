@@ -31,7 +31,7 @@ def table_module(module, file_name, description, table, base_bits, slope_bits):
     lines = banner(file_name, description)
     lines += [
         f"module {module} #(",
-        "  parameter int SEGMENTS = 64",
+        f"  parameter int SEGMENTS = {tad_tables.DEFAULT_SEGMENTS}",
         ") (",
         "  input  logic [6:0]  segment,",
         f"  output logic [{base_bits - 1}:0] base,",

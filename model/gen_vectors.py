@@ -10,6 +10,7 @@ import statistics
 from pathlib import Path
 
 import tad_model
+import tad_tables
 from tad_model import Descriptor, NarokTad
 
 DEFAULT_OUTPUT = Path(__file__).resolve().parents[1] / "tests" / "cases"
@@ -419,7 +420,7 @@ def write_trace(path, verdicts):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the vector cases into tests/cases")
-    parser.add_argument("--segments", type=int, default=64, choices=(32, 64, 128))
+    parser.add_argument("--segments", type=int, default=tad_tables.DEFAULT_SEGMENTS, choices=tad_tables.SEGMENT_CHOICES)
     parser.add_argument("--output", type=Path, default=DEFAULT_OUTPUT)
     parser.add_argument("--trace", type=Path, help="also write a per-descriptor trace of each case here")
     parser.add_argument("--check", action="store_true", help="only rerun the model on the files in --output")

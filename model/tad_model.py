@@ -5,7 +5,7 @@
 
 from dataclasses import dataclass
 
-from tad_tables import check_segments, increment, leading_one, log2_fixed
+from tad_tables import DEFAULT_SEGMENTS, check_segments, increment, leading_one, log2_fixed
 
 MASK32 = 0xFFFFFFFF
 
@@ -275,7 +275,7 @@ class Lane:
 # ----------------------------------------------------------------------------
 
 class NarokTad:
-    def __init__(self, segments=64):
+    def __init__(self, segments=DEFAULT_SEGMENTS):
         check_segments(segments)
         self.segments = segments
         self.lanes = [Lane(index, segments) for index in range(LANES)]

@@ -9,6 +9,7 @@ from fractions import Fraction
 from functools import lru_cache
 
 SEGMENT_CHOICES = (32, 64, 128)
+DEFAULT_SEGMENTS = 128
 
 COUNT_MAX = 0xFFFF
 MANTISSA_BITS = 15

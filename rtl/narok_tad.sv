@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module narok_tad #(
-  parameter int SEGMENTS = 64
+  parameter int SEGMENTS = 128
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tad_increment #(
-  parameter int SEGMENTS = 64
+  parameter int SEGMENTS = 128
 ) (
   input  logic        clock_e1,
   input  logic        clock_e2,

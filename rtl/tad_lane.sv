@@ -5,7 +5,7 @@
 
 module tad_lane #(
   parameter int LANE     = 0,
-  parameter int SEGMENTS = 64
+  parameter int SEGMENTS = 128
 ) (
   input  logic        clock,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tad_log2 #(
-  parameter int SEGMENTS = 64
+  parameter int SEGMENTS = 128
 ) (
   input  logic        clock_e1,
   input  logic        clock_e2,

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module tad_log2_table #(
-  parameter int SEGMENTS = 64
+  parameter int SEGMENTS = 128
 ) (
   input  logic [6:0]  segment,
   output logic [11:0] base,

@@ -25,6 +25,8 @@ module tad_tb;
   localparam longint PENDING_MARGIN       = 100;
   localparam int     ACCESS_LIMIT         = 9;
   localparam longint RESET_GRACE          = 1;
+  localparam longint BOOT_EDGES           = 3;
+  localparam int     RETURN_APB_CYCLES    = 4;
   localparam longint REPORT_DELAY         = 9 + TRANSPORT_STAGES;
   localparam longint EVENT_MARGIN         = 4;
   localparam int     POOL_SIZE            = 16;
@@ -102,6 +104,7 @@ module tad_tb;
 
   longint cycle = 0;
   longint apb_cycle = 0;
+  int     run_seed = 1;
   int     error_count = 0;
   string  test_name;
 
@@ -940,6 +943,7 @@ module tad_tb;
   logic [63:0] auto_excluded = '0;
   bit          auto_window_safe = 1'b0;
   int          flicker_percent = 0;
+  bit          boot_offer = 1'b0;
   bit          holding = 1'b0;
   item_t       held_item;
 
@@ -1051,6 +1055,27 @@ module tad_tb;
       check_forced_stall(slot_edge);
     end
     candidate_slot(slot_edge);
+  endfunction
+
+  // Descriptors offered through the power-up reset. The synchronised reset
+  // asserts at edge 1, or at edge 2 after a metastable sample, so the
+  // outputs are low from edge 3 on whatever the start state.
+  function automatic void boot_step();
+    if (cycle >= BOOT_EDGES) begin
+      if (desc_ready !== 1'b0) begin
+        report_error($sformatf("desc_ready %b at edge %0d of the power-up reset", desc_ready, cycle));
+      end
+      if (verdict_valid !== 1'b0 || verdict_group !== 6'h0 || verdict_alarm !== 3'h0) begin
+        report_error($sformatf("verdict port %b/%0d/%b at edge %0d of the power-up reset", verdict_valid, verdict_group,
+                               verdict_alarm, cycle));
+      end
+    end
+    desc_valid = random_below(4) != 0;
+    desc_src_addr = random_wide();
+    desc_dst_addr = random_wide();
+    desc_src_port = 16'(random_word());
+    desc_dst_port = 16'(random_word());
+    desc_length = 14'(random_word());
   endfunction
 
   function automatic void core_step();
@@ -1166,6 +1191,9 @@ module tad_tb;
     ready = (desc_ready === 1'b1);
     if (core_phase == PHASE_RESET && core_boot) begin
       desc_valid = 1'b0;
+      if (boot_offer) begin
+        boot_step();
+      end
       return;
     end
     drive_descriptor();
@@ -1297,6 +1325,15 @@ module tad_tb;
         if (apb_pready !== 1'b0) begin
           report_error("apb_pready high for more than one cycle");
         end
+        break;
+      end
+      // An APB reset asserted by a test thread ends the transfer, and the
+      // master waits for its release
+      if (cut_at == 0 && apb_rst_n !== 1'b1) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        result.cut = 1'b1;
+        wait (apb_rst_n === 1'b1);
         break;
       end
       if (cut_at > 0 && count == cut_at) begin
@@ -3095,6 +3132,322 @@ module tad_tb;
   endtask
 
   // ==========================================================================
+  // Test: power_up
+  // ==========================================================================
+
+  // An access set up while the APB side is in reset and held until it is
+  // answered. The pin rises at release_at, and no answer may come while the
+  // reset holds, from the third edge after the pin fell on. The answer may
+  // wait three edges for the release, and a core register for the bridge.
+  task automatic held_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                             input realtime release_at, input longint fall_edge, output apb_result_t result);
+    int after;
+    int waited;
+    int limit;
+    limit = (address[11:2] == ADDR_STATUS[11:2]) ? 5 : 5 + ACCESS_LIMIT;
+    result.completed = 1'b0;
+    result.cut = 1'b0;
+    result.data = '0;
+    result.error = 1'b0;
+    result.answer_at = 0;
+    fork
+      begin
+        #(release_at - $realtime);
+        apb_rst_n = 1'b1;
+      end
+    join_none
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    after = 0;
+    waited = 0;
+    while (waited < APB_TIMEOUT) begin
+      @(negedge apb_clk);
+      waited++;
+      if ($realtime < release_at) begin
+        if (apb_cycle - fall_edge >= BOOT_EDGES
+            && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)) begin
+          report_error($sformatf("APB answer (pready %b pslverr %b prdata 0x%08h) %0d edges into the APB reset",
+                                 apb_pready, apb_pslverr, apb_prdata, apb_cycle - fall_edge));
+        end
+        continue;
+      end
+      after++;
+      if (apb_pready === 1'b1) begin
+        result.completed = 1'b1;
+        result.data = apb_prdata;
+        result.error = apb_pslverr;
+        result.answer_at = after;
+        break;
+      end
+    end
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_free_time = $realtime;
+    if (!result.completed) begin
+      report_error($sformatf("access to 0x%03h held through the APB reset was never answered", address));
+    end
+    else if (result.answer_at > limit) begin
+      report_error($sformatf("access to 0x%03h held through the APB reset answered %0d cycles after the release",
+                             address, result.answer_at));
+    end
+  endtask
+
+  // A core register access whose setup cycle is the first APB cycle after
+  // the core reset pin rises, answered with pslverr while initialising
+  task automatic access_after_core_release();
+    apb_result_t result;
+    while (core_phase == PHASE_RESET) begin
+      @(negedge apb_clk);
+    end
+    apb_free_time = $realtime;
+    apb_access(1'b1, ADDR_WINDOW, 32'd20, 0, 1'b0, result);
+    if (result.error !== 1'b1) begin
+      report_error("WINDOW write in the first APB cycle after the core reset ended without pslverr");
+    end
+  endtask
+
+  // Flops and macros start random. Both resets are low from time 0, each
+  // for its minimum length, and they are released in the order the seed
+  // picks. Descriptors are offered through the reset and from the first
+  // cycle after it, and an APB access is held through the APB reset or
+  // set up in the first cycle after it.
+  task automatic test_power_up();
+    apb_result_t result;
+    bit          apb_first;
+    realtime     apb_release;
+
+    apb_first = run_seed % 2 == 1;
+    apb_release = apb_first ? APB_RESET_CYCLES * 10ns : real'(core_reset_cycles + 8) * real'(core_high_ps + core_low_ps) * 1ps;
+    flicker_percent = 0;
+    boot_offer = 1'b1;
+    sync_plan();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 8; index++) begin
+      push_random(random_below(GROUPS));
+    end
+    $display("power_up: APB reset released at %0.3f ns, core reset at %0.3f ns", apb_release / 1ns,
+             real'(core_reset_cycles) * real'(core_high_ps + core_low_ps) / 1000.0);
+
+    if (apb_first) begin
+      held_access(1'b0, ADDR_STATUS, 32'h0, apb_release, 0, result);
+      if (result.error !== 1'b0 || result.data[31:1] != 0) begin
+        report_error($sformatf("STATUS held through the power-up reset: pslverr %b data 0x%08h", result.error, result.data));
+      end
+      access_after_core_release();
+    end
+    else begin
+      #(apb_release - $realtime);
+      apb_rst_n = 1'b1;
+      @(negedge apb_clk);
+      apb_free_time = $realtime;
+      apb_access(1'b0, ADDR_WINDOW, 32'h0, 0, 1'b0, result);
+      if (result.error !== 1'b1) begin
+        report_error("WINDOW read in the first APB cycle after the power-up reset ended without pslverr");
+      end
+      read_expect(ADDR_STATUS);
+    end
+    wait_run();
+    wait_status_ready();
+    boot_offer = 1'b0;
+
+    // Reset values, and counts cleared over the random macro contents
+    read_all_registers();
+    check_irq();
+    apb_write(ADDR_LANE_ENABLE, 32'h7);
+    apb_write(ADDR_IRQ_ENABLE, 32'hF);
+    lower_window(20);
+    hot_groups.delete();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4; index++) begin
+      hot_groups.push_back(random_below(GROUPS));
+    end
+    auto_hot_percent = 60;
+    auto_gap_percent = 10;
+    auto_excluded = '0;
+    auto_traffic = 1'b1;
+    wait_core(1500);
+    drain();
+    check_report_capture_idle();
+    read_all_registers();
+    check_irq();
+
+    // APB reset alone in mid-traffic, with a core register write held
+    // through it and served after it
+    auto_traffic = 1'b1;
+    wait_core(100);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    held_access(1'b1, ADDR_IRQ_ENABLE, 32'h5, $realtime + APB_RESET_CYCLES * 10ns, apb_cycle, result);
+    if (result.error !== 1'b0) begin
+      report_error("IRQ_ENABLE write held through the APB reset ended with pslverr");
+    end
+    else begin
+      model_irq_enable = 4'h5;
+    end
+    read_expect(ADDR_IRQ_ENABLE);
+
+    // APB reset alone, STATUS read in the first cycle after it
+    wait_core(100);
+    apb_reset_pulse(1'b0);
+    read_expect(ADDR_STATUS);
+    read_expect(ADDR_WINDOW);
+
+    // Core reset alone in mid-traffic, accesses in the first cycle after it
+    core_reset_with_status(1'b1);
+    wait_core(200);
+    drain();
+    read_all_registers();
+    check_irq();
+
+    // Both resets together in mid-traffic
+    apb_write(ADDR_LANE_ENABLE, 32'h7);
+    lower_window(20);
+    auto_traffic = 1'b1;
+    wait_core(200);
+    both_resets_with_status();
+    wait_core(200);
+    drain();
+    read_all_registers();
+    check_irq();
+  endtask
+
+  // ==========================================================================
+  // Test: bridge_resets
+  // ==========================================================================
+
+  // One transfer starts at an APB negedge, and offset core cycles later a
+  // reset is asserted at its minimum length. Kind 0 is the core reset
+  // alone, kind 1 both resets (the APB pin 1 ps after the core pin) and
+  // kind 2 the APB reset alone. The next access starts in the first APB
+  // cycle after the reset, or once STATUS shows the core ready.
+  task automatic bridge_reset_at(bit write, int offset, int kind);
+    apb_result_t result;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value_before;
+    logic [31:0] previous_enable;
+
+    address = write ? ADDR_IRQ_ENABLE : ADDR_SEED_LENGTH;
+    data = {28'h0, 4'(offset % 15 + 1)};
+    value_before = model_seeds.length;
+    previous_enable = {28'h0, model_irq_enable};
+    @(negedge apb_clk);
+    apb_free_time = $realtime;
+    fork
+      background_access(write, address, data, 0);
+    join_none
+    wait_core(offset);
+    if (kind != 2) begin
+      core_reset_request = core_reset_cycles;
+      wait (core_rst_n === 1'b0);
+    end
+    if (kind != 0) begin
+      #1ps;
+      apb_rst_n = 1'b0;
+      fork
+        begin
+          #(APB_RESET_CYCLES * 10ns);
+          apb_rst_n = 1'b1;
+        end
+      join_none
+    end
+    wait_background();
+    result = background_result;
+    reset_sweep_check(write, value_before);
+    if (kind != 0) begin
+      wait (apb_rst_n === 1'b1);
+    end
+
+    if (kind == 2) begin
+      // The APB side alone: a cut write may or may not take effect, and a
+      // completed one must
+      if (!result.cut && write && result.completed && result.error === 1'b1) begin
+        report_error("IRQ_ENABLE write ended with pslverr before an APB reset");
+      end
+      apb_access(1'b0, ADDR_IRQ_ENABLE, 32'h0, 0, 1'b0, result);
+      if (result.error !== 1'b0) begin
+        report_error("IRQ_ENABLE read in the first cycle after an APB reset ended with pslverr");
+      end
+      else if (!write && result.data != previous_enable) begin
+        report_error($sformatf("IRQ_ENABLE reads 0x%08h after a read cut by an APB reset, expected 0x%08h", result.data,
+                               previous_enable));
+      end
+      else if (write && background_result.completed && !background_result.cut && result.data != data) begin
+        report_error($sformatf("IRQ_ENABLE reads 0x%08h after a completed write of 0x%08h", result.data, data));
+      end
+      else if (write && result.data != data && result.data != previous_enable) begin
+        report_error($sformatf("IRQ_ENABLE reads 0x%08h after a cut write of 0x%08h over 0x%08h", result.data, data,
+                               previous_enable));
+      end
+      else begin
+        model_irq_enable = result.data[3:0];
+      end
+      return;
+    end
+
+    // The core was reset, so the register is back at its reset value and
+    // a request left high across the reset must not have been performed
+    wait_run();
+    wait_status_ready();
+    read_expect(address);
+  endtask
+
+  task automatic test_bridge_resets();
+    apb_result_t result;
+    longint      start;
+    int          sweep;
+
+    power_up();
+    auto_hot_percent = 0;
+    auto_gap_percent = 20;
+    auto_excluded = '0;
+    auto_traffic = 1'b1;
+
+    // The window runs from the setup edge of a write through its answer
+    // and the return of the handshake to idle
+    @(negedge apb_clk);
+    apb_free_time = $realtime;
+    start = cycle;
+    apb_access(1'b1, ADDR_IRQ_ENABLE, 32'h0, 0, 1'b0, result);
+    sweep = int'(cycle - start) + int'(real'(RETURN_APB_CYCLES) * 10.0e3 / real'(core_high_ps + core_low_ps));
+    $display("bridge_resets: a write takes %0d core cycles, resets swept over %0d", cycle - start, sweep);
+    wait_apb(RETURN_APB_CYCLES);
+
+    // Core cycles alternate between a write and a read, the other way
+    // round for the two sweeps that reset the core
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < sweep; offset++) begin
+      bridge_reset_at(offset % 2 == 0, offset, 0);
+    end
+    $display("bridge_resets: core reset sweep done at cycle %0d", cycle);
+
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < sweep; offset++) begin
+      bridge_reset_at(offset % 2 == 1, offset, 1);
+    end
+    $display("bridge_resets: sweep of both resets done at cycle %0d", cycle);
+
+    // The APB side samples its pin only at its own edges, so one offset in
+    // each APB cycle covers the APB reset alone
+    /* verilator unroll_disable */
+    for (int step = 0; step * 10.0e3 < real'(sweep * (core_high_ps + core_low_ps)); step++) begin
+      bridge_reset_at(1'b1, int'(real'(step) * 10.0e3 / real'(core_high_ps + core_low_ps)), 2);
+    end
+    $display("bridge_resets: APB reset sweep done at cycle %0d, %0d reads ended normally across a core reset", cycle,
+             reads_across_reset);
+    drain();
+    read_all_registers();
+    check_irq();
+  endtask
+
+  // ==========================================================================
   // Test: vectors
   // ==========================================================================
 
@@ -3259,6 +3612,22 @@ module tad_tb;
     end
   end
 
+  initial begin
+    wait (tests_started);
+    if (test_name == "power_up") begin
+      test_power_up();
+      tests_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (tests_started);
+    if (test_name == "bridge_resets") begin
+      test_bridge_resets();
+      tests_finished = 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3290,6 +3659,7 @@ module tad_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    run_seed = seed;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     for (int index = 0; index < test_name.len(); index++) begin
       random_state = (random_state ^ 64'(test_name[index])) * 64'h0000_0100_0000_01B3;
@@ -3307,6 +3677,7 @@ module tad_tb;
       "closes":  limit_us = 150;
       "resets":  limit_us = 80;
       "vectors": limit_us = 90;
+      "bridge_resets": limit_us = 150;
       default:   limit_us = 40;
     endcase
     fork
@@ -3319,7 +3690,8 @@ module tad_tb;
     join_none
 
     $display("test %s, seed %0d, core period %0d ps", test_name, seed, core_high_ps + core_low_ps);
-    if (!(test_name inside {"workload", "hazards", "closes", "config", "apb", "resets", "vectors"})) begin
+    if (!(test_name inside {"workload", "hazards", "closes", "config", "apb", "resets", "vectors", "power_up",
+                            "bridge_resets"})) begin
       report_error($sformatf("unknown test %s", test_name));
     end
     else begin

@@ -10,7 +10,7 @@ package tad_tb_pkg;
   // ==========================================================================
 
   // Must follow the default of SEGMENTS in narok_tad
-  localparam int SEGMENTS = 64;
+  localparam int SEGMENTS = 128;
 
   localparam int LANES      = 3;
   localparam int GROUPS     = 64;

@@ -307,4 +307,4 @@ def test_committed_vectors_match_model():
     names = sorted(path.name[: -len(".count.hex")] for path in cases.glob("*.count.hex"))
     assert names
     for name in names:
-        gen_vectors.check_case(cases, name, 64)
+        gen_vectors.check_case(cases, name, tad_tables.DEFAULT_SEGMENTS)
