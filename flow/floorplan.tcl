@@ -11,23 +11,27 @@ set dbu   [$block getDbUnitsPerMicron]
 # L outline
 # ============================================================================
 
-# The core box comes from initialize_floorplan, the notch from the outline
-# generated after the first synthesis.
+# The die and the core are both the L. The notch is found from the die box
+# and the outline's notch size, and the core's notch is the die's grown by
+# the margin.
+set die [$block getDieArea]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set die_notch_x0 [expr {$die_x1 - round($::env(NAROK_NOTCH_WIDTH) * $dbu)}]
+set die_notch_y0 [expr {$die_y1 - round($::env(NAROK_NOTCH_HEIGHT) * $dbu)}]
+
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
+set margin [expr {round($::env(NAROK_MARGIN) * $dbu)}]
+set notch_x0 [expr {$die_notch_x0 - $margin}]
+set notch_y0 [expr {$die_notch_y0 - $margin}]
 
-set notch_x0 [expr {$core_x1 - round($::env(NAROK_NOTCH_WIDTH) * $dbu)}]
-set notch_y0 [expr {$core_y1 - round($::env(NAROK_NOTCH_HEIGHT) * $dbu)}]
-
-set die [$block getDieArea]
-set die_x1 [$die xMax]
-set die_y1 [$die yMax]
-
-puts "L outline: core [expr {($core_x1 - $core_x0) / double($dbu)}] x [expr {($core_y1 - $core_y0) / double($dbu)}] um,\
-  notch from ([expr {$notch_x0 / double($dbu)}], [expr {$notch_y0 / double($dbu)}]) um"
+puts "L outline: die [expr {$die_x1 / double($dbu)}] x [expr {$die_y1 / double($dbu)}] um,\
+  die notch from ([expr {$die_notch_x0 / double($dbu)}], [expr {$die_notch_y0 / double($dbu)}]) um,\
+  core notch from ([expr {$notch_x0 / double($dbu)}], [expr {$notch_y0 / double($dbu)}]) um"
 
 # ============================================================================
 # Rows
@@ -58,20 +62,13 @@ foreach row [$block getRows] {
 # Notch keep-outs
 # ============================================================================
 
-# The parser's flow-hash block stands in the notch. Placement is blocked there,
-# and so are all layers up to M7, so that no wire of this block enters it.
-# On M1 and M2 the keep-out starts half a row above the notch's lower edge,
-# because the top row below the notch has its rail on that edge, and the grid
-# leaves out a rail within spacing of a keep-out.
+# The parser's flow-hash block stands in the notch, outside the die. Every
+# layer up to M7 is blocked there so that no strap or wire of this block
+# enters it. Placement is also blocked over the margin along the notch.
 odb::dbBlockage_create $block $notch_x0 $notch_y0 $die_x1 $die_y1
 
-set rail_clearance 135
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
-  set bottom $notch_y0
-  if {$layer_name in {M1 M2}} {
-    set bottom [expr {$notch_y0 + $rail_clearance}]
-  }
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] $notch_x0 $bottom $die_x1 $die_y1
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] $die_notch_x0 $die_notch_y0 $die_x1 $die_y1
 }
 
 # ============================================================================
@@ -110,18 +107,19 @@ proc bus {pattern} {
 set um [expr {1.0 / $dbu}]
 set corner_gap 1.0
 
-# Notch, lower edge: the source address, on M5, pointing up into the notch
+# Notch, lower edge of the die: the source address, on M5, pointing up into
+# the notch
 set notch_bottom_pins [bus desc_src_addr*]
 place_pin_row $notch_bottom_pins M5 top \
-  [expr {$notch_x0 * $um + $corner_gap}] [expr {$core_x1 * $um}] [expr {$notch_y0 * $um}]
+  [expr {$die_notch_x0 * $um + $corner_gap}] [expr {$core_x1 * $um}] [expr {$die_notch_y0 * $um}]
 
-# Notch, left edge: the rest of the descriptor and its ready, on M4, pointing
+# Notch, left edge of the die: the rest of the descriptor and its ready, on M4, pointing
 # right into the notch. Valid and ready stand next to the inside corner.
 set notch_left_pins [concat \
   desc_valid desc_ready \
   [bus desc_dst_addr*] [bus desc_dst_port*] [bus desc_src_port*] [bus desc_length*]]
 place_pin_row $notch_left_pins M4 right \
-  [expr {$notch_y0 * $um + $corner_gap}] [expr {$core_y1 * $um}] [expr {$notch_x0 * $um}]
+  [expr {$die_notch_y0 * $um + $corner_gap}] [expr {$core_y1 * $um}] [expr {$die_notch_x0 * $um}]
 
 # Bottom edge, centre: the verdict around the core clock and reset, on M5
 set bottom_pins [concat \

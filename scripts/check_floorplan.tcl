@@ -3,8 +3,9 @@
 # Placed layout and flow settings against the floorplan targets
 # ----------------------------------------------------------------------------
 
-# Run by make check-floorplan. Any failed check or unreadable input ends with
-# a non-zero exit.
+# Run by make check-floorplan on the placed database and by make signoff on
+# the final one. Any failed check or unreadable input ends with a non-zero
+# exit.
 
 set failures 0
 
@@ -45,6 +46,66 @@ proc setting {settings name} {
   return [dict get $settings $name]
 }
 
+proc report {name detail} {
+  puts [format "INFO  %-22s %s" $name $detail]
+}
+
+# Corners of a polygon given as x y pairs, without the closing point and
+# without points on a straight edge, sorted so that two outlines compare
+proc corners {coordinates} {
+  set points {}
+  foreach {x y} $coordinates {
+    if {[llength $points] == 0 || [lindex $points end] ne [list $x $y]} {
+      lappend points [list $x $y]
+    }
+  }
+  if {[llength $points] > 1 && [lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+  }
+  set count [llength $points]
+  set kept {}
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $points [expr {($index + $count - 1) % $count}]] ax ay
+    lassign [lindex $points $index] bx by
+    lassign [lindex $points [expr {($index + 1) % $count}]] cx cy
+    if {($bx - $ax) * ($cy - $by) != ($by - $ay) * ($cx - $bx)} {
+      lappend kept [list $bx $by]
+    }
+  }
+  return [lsort $kept]
+}
+
+# L with its notch in the upper right corner
+proc l_corners {x0 y0 x1 y1 notch_x notch_y} {
+  return [corners [list $x0 $y0 $x1 $y0 $x1 $notch_y $notch_x $notch_y $notch_x $y1 $x0 $y1]]
+}
+
+proc polygon_area {coordinates} {
+  set twice 0.0
+  set count [expr {[llength $coordinates] / 2}]
+  for {set index 0} {$index < $count} {incr index} {
+    set next [expr {($index + 1) % $count}]
+    set twice [expr {$twice + [lindex $coordinates [expr {2 * $index}]] * [lindex $coordinates [expr {2 * $next + 1}]] \
+      - [lindex $coordinates [expr {2 * $next}]] * [lindex $coordinates [expr {2 * $index + 1}]]}]
+  }
+  return [expr {abs($twice) / 2}]
+}
+
+# Coordinates of an outline setting in whole units of 1/scale um
+proc scaled {values scale} {
+  return [lmap value $values {expr {round($value * $scale)}}]
+}
+
+proc polygon_coordinates {polygon} {
+  set points [$polygon getPoints]
+  set coordinates {}
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    lappend coordinates [$point getX] [$point getY]
+  }
+  return $coordinates
+}
+
 foreach name {CHECK_ODB CHECK_CONFIG CHECK_OUTLINE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
@@ -55,21 +116,29 @@ foreach name {CHECK_ODB CHECK_CONFIG CHECK_OUTLINE} {
 # Targets
 # ============================================================================
 
-# The specification's figures. Utilisation is standard-cell and macro area
-# over the L's core area. The outline was sized to 52% from the first
-# synthesis. Scan flops replace plain ones after that, so their extra area is
-# taken out before the comparison. What remains may move by 3 points (about
-# 8% of the standard-cell area, which fills 36 of the 52 points) through port
-# buffers, timing-driven sizing and later changes to the RTL. Beyond that the
-# outline no longer holds the design at the specified figure and must be
-# derived again.
+# The specification's figures. Utilisation is the synthesized netlist's
+# standard-cell area and the macro area over the core L. The outline is the
+# smallest die at which that figure is at most 52%. One step of its height
+# (two rows) changes the core L by about 145 um2, half a point, so the
+# figure stands between 51.5% and 52%. It is held to 52% -1/+0, which leaves
+# room for a larger step at a smaller synthesis result. Scan flops, port and
+# repair buffers, the clock tree, hold buffers and taps come after the
+# outline is frozen, so the placed or routed figure is reported by cell
+# class and not held. The die box is held to the sign-off limit of
+# 20,500 um2.
 set target_utilisation 52.0
-set utilisation_band   3.0
+set utilisation_below  1.0
 set box_aspect         1.5
+set aspect_tolerance   0.001
 set notch_width_share  0.4
 set notch_height_share 0.5
+set die_area_limit     20500.0
 set chain_count        16
 set top_routing_layer  M7
+
+# Placement grid
+set site_width 0.054
+set row_height 0.27
 
 # Macros stand flush with their edge within one period of the 2.16 um grid
 # on which rows and M4 tracks meet, and a lane's count macros face each other
@@ -93,15 +162,42 @@ set planned [setting $outline NAROK_UTILISATION]
 result [expr {abs($planned - $target_utilisation) < 0.05}] planned_utilisation \
   "outline sized for $planned%, target $target_utilisation%"
 
-set width        [setting $outline NAROK_CORE_WIDTH]
-set height       [setting $outline NAROK_CORE_HEIGHT]
+set width        [setting $outline NAROK_DIE_WIDTH]
+set height       [setting $outline NAROK_DIE_HEIGHT]
 set notch_width  [setting $outline NAROK_NOTCH_WIDTH]
 set notch_height [setting $outline NAROK_NOTCH_HEIGHT]
-result [expr {abs($width / $height - $box_aspect) < 0.01}] box_aspect \
-  [format "%.3f x %.3f um, ratio %.3f" $width $height [expr {$width / $height}]]
-result [expr {abs($notch_width / $width - $notch_width_share) < 0.01 && abs($notch_height / $height - $notch_height_share) < 0.01}] \
-  notch_size [format "%.3f x %.3f um, %.1f%% x %.1f%% of the box" $notch_width $notch_height \
+set margin       [setting $outline NAROK_MARGIN]
+set die_setting  [setting $outline DIE_AREA]
+set core_setting [setting $outline CORE_AREA]
+
+result [expr {abs($width / $height / $box_aspect - 1) <= $aspect_tolerance}] box_aspect \
+  [format "die box %.3f x %.3f um, ratio %.4f" $width $height [expr {$width / $height}]]
+result [expr {abs($notch_width - $notch_width_share * $width) < $site_width &&
+              abs($notch_height - $notch_height_share * $height) < $row_height}] \
+  notch_size [format "%.3f x %.3f um, %.2f%% x %.2f%% of the box" $notch_width $notch_height \
   [expr {100 * $notch_width / $width}] [expr {100 * $notch_height / $height}]]
+result [expr {$width * $height <= $die_area_limit}] die_area \
+  [format "die box %.2f um2, limit %.0f um2" [expr {$width * $height}] $die_area_limit]
+
+# Outline points to the nanometre
+set die_expected [l_corners 0 0 [expr {round($width * 1000)}] [expr {round($height * 1000)}] \
+  [expr {round(($width - $notch_width) * 1000)}] [expr {round(($height - $notch_height) * 1000)}]]
+set margin_nm [expr {round($margin * 1000)}]
+set core_expected [l_corners $margin_nm $margin_nm \
+  [expr {round($width * 1000) - $margin_nm}] [expr {round($height * 1000) - $margin_nm}] \
+  [expr {round(($width - $notch_width) * 1000) - $margin_nm}] [expr {round(($height - $notch_height) * 1000) - $margin_nm}]]
+result [expr {[corners [scaled $die_setting 1000]] eq $die_expected}] die_points \
+  "DIE_AREA $die_setting"
+result [expr {[corners [scaled $core_setting 1000]] eq $core_expected}] core_points \
+  "CORE_AREA $core_setting"
+
+set synth_cell_area [setting $outline NAROK_SYNTH_CELL_AREA]
+set synth_macro_area [setting $outline NAROK_MACRO_AREA]
+set core_l_setting [polygon_area $core_setting]
+set synth_utilisation [expr {100 * ($synth_cell_area + $synth_macro_area) / $core_l_setting}]
+result [expr {$synth_utilisation <= $target_utilisation && $synth_utilisation >= $target_utilisation - $utilisation_below}] \
+  synthesized_utilisation [format "%.2f%%, %.2f um2 cells and %.2f um2 macros over the core L of %.2f um2, target %.1f -%.1f/+0" \
+  $synth_utilisation $synth_cell_area $synth_macro_area $core_l_setting $target_utilisation $utilisation_below]
 
 # ============================================================================
 # Database
@@ -117,19 +213,72 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set um    [expr {1.0 / $dbu}]
 
-set core    [$block getCoreArea]
+# Die L
 set die     [$block getDieArea]
+set die_x0  [$die xMin]
+set die_y0  [$die yMin]
+set die_x1  [$die xMax]
+set die_y1  [$die yMax]
+set die_polygon [polygon_coordinates [$block getDieAreaPolygon]]
+set die_corners [corners $die_polygon]
+
+# The notch is taken from the die's own corners. A die that is no L gets the
+# notch of the settings, so that the checks below still run.
+set inner_x {}
+set inner_y {}
+foreach point $die_corners {
+  lassign $point x y
+  if {$x != $die_x0 && $x != $die_x1 && $x ni $inner_x} {
+    lappend inner_x $x
+  }
+  if {$y != $die_y0 && $y != $die_y1 && $y ni $inner_y} {
+    lappend inner_y $y
+  }
+}
+if {[llength $inner_x] == 1 && [llength $inner_y] == 1} {
+  set die_notch_x0 [lindex $inner_x 0]
+  set die_notch_y0 [lindex $inner_y 0]
+} else {
+  set die_notch_x0 [expr {$die_x1 - round($notch_width * $dbu)}]
+  set die_notch_y0 [expr {$die_y1 - round($notch_height * $dbu)}]
+}
+set die_is_l [expr {$die_corners eq [l_corners $die_x0 $die_y0 $die_x1 $die_y1 $die_notch_x0 $die_notch_y0]}]
+set box_width  [expr {($die_x1 - $die_x0) * $um}]
+set box_height [expr {($die_y1 - $die_y0) * $um}]
+set die_notch_width  [expr {($die_x1 - $die_notch_x0) * $um}]
+set die_notch_height [expr {($die_y1 - $die_notch_y0) * $um}]
+
+result [expr {$die_is_l && abs($box_width / $box_height / $box_aspect - 1) <= $aspect_tolerance &&
+              abs($die_notch_width - $notch_width_share * $box_width) < $site_width &&
+              abs($die_notch_height - $notch_height_share * $box_height) < $row_height}] \
+  die_outline [format "%d corners, box %.3f x %.3f um (ratio %.4f), %s %.3f x %.3f um (%.2f%% x %.2f%%)" \
+  [llength $die_corners] $box_width $box_height [expr {$box_width / $box_height}] \
+  [expr {$die_is_l ? "notch in the upper right" : "no L, notch of the settings"}] $die_notch_width $die_notch_height \
+  [expr {100 * $die_notch_width / $box_width}] [expr {100 * $die_notch_height / $box_height}]]
+result [expr {$die_corners eq [corners [scaled $die_setting $dbu]]}] die_setting "die L of the database as DIE_AREA"
+result [expr {$box_width * $box_height <= $die_area_limit}] database_die_area \
+  [format "die box %.2f um2, limit %.0f um2" [expr {$box_width * $box_height}] $die_area_limit]
+
+# Core L, with the notch grown by the margin
+set inset [expr {round($margin * $dbu)}]
+set core    [$block getCoreArea]
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
-set notch_x0 [expr {$core_x1 - round($notch_width * $dbu)}]
-set notch_y0 [expr {$core_y1 - round($notch_height * $dbu)}]
+set notch_x0 [expr {$die_notch_x0 - $inset}]
+set notch_y0 [expr {$die_notch_y0 - $inset}]
 set mid_x    [expr {($core_x0 + $core_x1) / 2}]
 set mid_y    [expr {($core_y0 + $core_y1) / 2}]
+set core_polygon [polygon_coordinates [$block getCoreAreaPolygon]]
+set core_corners [corners $core_polygon]
+set core_l_area  [expr {[polygon_area $core_polygon] * $um * $um}]
 
-result [expr {abs(($core_x1 - $core_x0) * $um - $width) < 0.001 && abs(($core_y1 - $core_y0) * $um - $height) < 0.001}] \
-  core_size [format "%.3f x %.3f um" [expr {($core_x1 - $core_x0) * $um}] [expr {($core_y1 - $core_y0) * $um}]]
+result [expr {$core_corners eq [l_corners [expr {$die_x0 + $inset}] [expr {$die_y0 + $inset}] \
+                [expr {$die_x1 - $inset}] [expr {$die_y1 - $inset}] $notch_x0 $notch_y0]}] \
+  core_outline [format "%d corners, die L inset by %.3f um, core notch from (%.3f, %.3f) um, %.2f um2" \
+  [llength $core_corners] [expr {$inset * $um}] [expr {$notch_x0 * $um}] [expr {$notch_y0 * $um}] $core_l_area]
+result [expr {$core_corners eq [corners [scaled $core_setting $dbu]]}] core_setting "core L of the database as CORE_AREA"
 
 set routing_level [$block getMaxRoutingLayer]
 set level_layer ""
@@ -148,12 +297,44 @@ proc overlaps {box x0 y0 x1 y1} {
 # Placement and utilisation
 # ============================================================================
 
+# Cell classes added after synthesis, by the names the tools give them
+proc cell_class {inst master_name} {
+  set leaf [lindex [split [string map {\\/ |} [$inst getName]] /] end]
+  if {[string match TAPCELL* $master_name] || [regexp {^(TAP_|PHY_EDGE)} $leaf]} {
+    return taps
+  }
+  if {[regexp {^(clkbuf|clkload|delaybuf)} $leaf]} {
+    return clock
+  }
+  if {[regexp {^hold[0-9]+$} $leaf] || [string match HB* $master_name]} {
+    return hold
+  }
+  if {[regexp {^(input|output)[0-9]+$|^port_buffer_[0-9]+$} $leaf]} {
+    return port
+  }
+  if {[regexp {^(place|rebuffer|split|wire|load_slew|max_cap|max_length|fanout|gain|repair)[0-9]+$|^clone_} $leaf]} {
+    return repair
+  }
+  if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        return clock
+      }
+    }
+  }
+  return synthesized
+}
+
+set classes {scan clock hold port repair resized taps}
+foreach class [concat $classes synthesized fill] {
+  set class_count($class) 0
+  set class_area($class)  0.0
+}
+
 set cell_area   0.0
 set macro_area  0.0
-set scan_extra  0.0
 set unplaced    0
 set in_notch    {}
-set physical    {TAPCELL* FILLER* DECAP*}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -162,7 +343,7 @@ foreach inst [$block getInsts] {
     incr unplaced
     continue
   }
-  if {[overlaps [$inst getBBox] $notch_x0 $notch_y0 [$die xMax] [$die yMax]]} {
+  if {[overlaps [$inst getBBox] $notch_x0 $notch_y0 $die_x1 $die_y1]} {
     lappend in_notch [$inst getName]
   }
   set area [expr {[$master getWidth] * $um * [$master getHeight] * $um}]
@@ -170,19 +351,18 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set skip 0
-  foreach pattern $physical {
-    if {[string match $pattern $name]} {
-      set skip 1
-    }
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    set class fill
+  } else {
+    set class [cell_class $inst $name]
+    set cell_area [expr {$cell_area + $area}]
   }
-  if {$skip} {
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
+  incr class_count($class)
+  set class_area($class) [expr {$class_area($class) + $area}]
   if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} $name -> size threshold]} {
     set plain [[ord::get_db] findMaster "DFFHQNx${size}_ASAP7_75t_$threshold"]
-    set scan_extra [expr {$scan_extra + $area - [$plain getWidth] * $um * [$plain getHeight] * $um}]
+    incr class_count(scan)
+    set class_area(scan) [expr {$class_area(scan) + $area - [$plain getWidth] * $um * [$plain getHeight] * $um}]
   }
 }
 
@@ -190,44 +370,64 @@ result [expr {$unplaced == 0}] placed "$unplaced instances without a place"
 set placement_errors [catch {check_placement} message]
 result [expr {!$placement_errors}] legal_placement [expr {$placement_errors ? $message : "check_placement clean"}]
 
-set l_area [expr {$width * $height - $notch_width * $notch_height}]
-set utilisation [expr {100 * ($cell_area + $macro_area) / $l_area}]
-set base_utilisation [expr {100 * ($cell_area - $scan_extra + $macro_area) / $l_area}]
-result [expr {abs($base_utilisation - $target_utilisation) <= $utilisation_band}] utilisation \
-  [format "%.2f%% over the L without the scan surcharge of %.0f um2 (%.2f%% with it), target %.1f +/- %.1f" \
-    $base_utilisation $scan_extra $utilisation $target_utilisation $utilisation_band]
+# The rest of the growth is the resizing of the synthesized cells, less the
+# synthesized buffers that the flow removed. Its count is the synthesized
+# cells still present.
+set class_area(resized) [expr {$class_area(synthesized) - $class_area(scan) - $synth_cell_area}]
+set class_count(resized) $class_count(synthesized)
+
+set utilisation      [expr {100 * ($cell_area + $macro_area) / $core_l_area}]
+set base_utilisation [expr {100 * ($cell_area - $class_area(scan) + $macro_area) / $core_l_area}]
+report utilisation [format "%.2f%% over the core L, %.2f%% without the scan surcharge, synthesized %.2f%%" \
+  $utilisation $base_utilisation $synth_utilisation]
+report cell_area [format "%.2f um2 standard cells and %.2f um2 macros over %.2f um2, %.2f um2 fill and decap left out" \
+  $cell_area $macro_area $core_l_area $class_area(fill)]
+report growth [format "%+.2f um2 over the synthesized %.2f um2, %+.2f points" \
+  [expr {$cell_area - $synth_cell_area}] $synth_cell_area [expr {100 * ($cell_area - $synth_cell_area) / $core_l_area}]]
+
+set class_title {
+  scan    "scan surcharge"
+  clock   "clock tree buffers"
+  hold    "hold buffers"
+  port    "port buffers"
+  repair  "timing repair buffers"
+  resized "resizing and removal"
+  taps    "taps and endcaps"
+}
+foreach class $classes {
+  puts [format "      %-22s %6d cells %+10.2f um2 %+7.2f points" [dict get $class_title $class] \
+    $class_count($class) $class_area($class) [expr {100 * $class_area($class) / $core_l_area}]]
+}
 
 # ============================================================================
 # Notch keep-outs
 # ============================================================================
 
 result [expr {[llength $in_notch] == 0}] notch_empty \
-  "[llength $in_notch] instances in the notch [lrange $in_notch 0 4]"
+  "[llength $in_notch] instances in the notch or its margin [lrange $in_notch 0 4]"
 
 set rows_in_notch 0
 foreach row [$block getRows] {
-  if {[overlaps [$row getBBox] $notch_x0 $notch_y0 [$core xMax] [$core yMax]]} {
+  if {[overlaps [$row getBBox] $notch_x0 $notch_y0 $die_x1 $die_y1]} {
     incr rows_in_notch
   }
 }
-result [expr {$rows_in_notch == 0}] notch_rows "$rows_in_notch rows reach into the notch"
+result [expr {$rows_in_notch == 0}] notch_rows "$rows_in_notch rows reach into the notch or its margin"
 
 set hard_blockage 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {![$blockage isSoft] && [$box xMin] <= $notch_x0 && [$box yMin] <= $notch_y0 &&
-      [$box xMax] >= $core_x1 && [$box yMax] >= $core_y1} {
+      [$box xMax] >= $die_x1 && [$box yMax] >= $die_y1} {
     set hard_blockage 1
   }
 }
-result $hard_blockage notch_blockage "hard placement blockage over the notch"
+result $hard_blockage notch_blockage "hard placement blockage over the notch and its margin"
 
-# M1 and M2 may leave half a row open for the rail at the notch's lower edge
-set rail_clearance 135
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMin] <= $notch_x0 && [$box yMin] <= $notch_y0 + $rail_clearance && [$box xMax] >= $core_x1 && [$box yMax] >= $core_y1} {
+  if {[$box xMin] <= $die_notch_x0 && [$box yMin] <= $die_notch_y0 && [$box xMax] >= $die_x1 && [$box yMax] >= $die_y1} {
     lappend blocked_layers [[$box getTechLayer] getName]
   }
 }
@@ -239,12 +439,85 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 result [expr {[llength $missing] == 0}] notch_obstructions "routing layers open over the notch: [expr {[llength $missing] ? $missing : {none}}]"
 
+# Routed segments of a signal net that enter the die's notch. Each segment
+# is widened by half its layer's width.
+proc wire_shapes_in_notch {wire} {
+  global die_notch_x0 die_notch_y0 die_x1 die_y1
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set found 0
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode == $::odb::dbWireDecoder_JUNCTION} {
+      set last [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      set from [expr {$last eq "" ? $point : $last}]
+      set half [expr {[[$decoder getLayer] getWidth] / 2}]
+      lassign $from ax ay
+      lassign $point bx by
+      if {min($ax, $bx) - $half < $die_x1 && max($ax, $bx) + $half > $die_notch_x0 &&
+          min($ay, $by) - $half < $die_y1 && max($ay, $by) + $half > $die_notch_y0} {
+        incr found
+      }
+      set last $point
+    }
+  }
+  $decoder -delete
+  return $found
+}
+
+set special_in_notch 0
+set signal_in_notch 0
+set nets_in_notch {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[overlaps $sbox $die_notch_x0 $die_notch_y0 $die_x1 $die_y1]} {
+        incr special_in_notch
+        lappend nets_in_notch [$net getName]
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shapes [wire_shapes_in_notch $wire]
+    if {$shapes} {
+      incr signal_in_notch $shapes
+      lappend nets_in_notch [$net getName]
+    }
+  }
+}
+set nets_in_notch [lsort -unique $nets_in_notch]
+result [expr {$special_in_notch == 0 && $signal_in_notch == 0}] notch_wires \
+  "$special_in_notch special and $signal_in_notch signal wire shapes in the notch [lrange $nets_in_notch 0 4]"
+
+set pins_in_notch {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box $die_notch_x0 $die_notch_y0 $die_x1 $die_y1]} {
+        lappend pins_in_notch [$bterm getName]
+      }
+    }
+  }
+}
+result [expr {[llength $pins_in_notch] == 0}] notch_pins \
+  "[llength $pins_in_notch] pins in the notch [lrange $pins_in_notch 0 4]"
+
 # ============================================================================
 # Pins
 # ============================================================================
 
 # Each interface has its edge and layer. Pins on vertical edges are on M4,
-# on horizontal edges M5.
+# on horizontal edges M5. The descriptor stands on the die's notch edges,
+# where the parser meets it.
 set sides {
   notch_lower {desc_src_addr*}
   notch_left  {desc_valid desc_ready desc_dst_addr* desc_src_port* desc_dst_port* desc_length*}
@@ -255,17 +528,17 @@ set side_layer {notch_lower M5 notch_left M4 bottom M5 left M4}
 set bottom_reach [expr {($core_x1 - $core_x0) / 10}]
 
 proc pin_side {box} {
-  global die notch_x0 notch_y0 core_x1 core_y1 mid_x bottom_reach
-  if {[$box yMax] == $notch_y0 && [$box xMin] >= $notch_x0 && [$box xMax] <= $core_x1} {
+  global die_x0 die_y0 die_x1 die_y1 die_notch_x0 die_notch_y0 mid_x bottom_reach
+  if {[$box yMax] == $die_notch_y0 && [$box xMin] >= $die_notch_x0 && [$box xMax] <= $die_x1} {
     return notch_lower
   }
-  if {[$box xMax] == $notch_x0 && [$box yMin] >= $notch_y0 && [$box yMax] <= $core_y1} {
+  if {[$box xMax] == $die_notch_x0 && [$box yMin] >= $die_notch_y0 && [$box yMax] <= $die_y1} {
     return notch_left
   }
-  if {[$box yMin] == [$die yMin] && abs(([$box xMin] + [$box xMax]) / 2 - $mid_x) <= $bottom_reach} {
+  if {[$box yMin] == $die_y0 && abs(([$box xMin] + [$box xMax]) / 2 - $mid_x) <= $bottom_reach} {
     return bottom
   }
-  if {[$box xMin] == [$die xMin]} {
+  if {[$box xMin] == $die_x0} {
     return left
   }
   return elsewhere
@@ -291,7 +564,7 @@ foreach bterm [$block getBTerms] {
       incr pin_count
       set side [pin_side $box]
       set layer [[$box getTechLayer] getName]
-      if {$side ne $expected || $layer ne [dict get $side_layer $expected]} {
+      if {$expected eq "" || $side ne $expected || $layer ne [dict get $side_layer $expected]} {
         lappend misplaced "$name ($side, $layer)"
       }
     }
