@@ -10,6 +10,9 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Delay cells serve hold repair, as in the tree step
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+
 # Parasitics come from a separate extraction session (extract.tcl), because
 # extract_parasitics drops the router's patches from the database in memory.
 # Scan ports stay free here as in the rest of the flow, so shift paths are
@@ -148,43 +151,109 @@ proc buffer_port {bterm index} {
 set setup_violated [expr {[sta::worst_slack_cmd max] < 0}]
 set hold_violated  [expr {[sta::worst_slack_cmd min] < 0}]
 puts "Ports without a buffer: [llength $bare_ports]"
-if {$setup_violated || $hold_violated || [llength $bare_ports] > 0} {
-  set before [placement_snapshot]
-  global_route -start_incremental
-  set index 0
-  foreach bterm $bare_ports {
-    buffer_port $bterm $index
-    incr index
-  }
-  if {$setup_violated} {
-    repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
-  }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  detailed_placement
-  check_placement -verbose
+if {!$setup_violated && !$hold_violated && [llength $bare_ports] == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  return
+}
 
-  set nets [changed_nets $before]
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set before [placement_snapshot]
+global_route -start_incremental
+set index 0
+foreach bterm $bare_ports {
+  buffer_port $bterm $index
+  incr index
+}
+if {$setup_violated} {
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+# Only new and resized cells move. Each keeps a site clear on both sides,
+# because a hold buffer that abutted a scan flop in an earlier run left the
+# flop's SE pin without an access point (DRT-1231).
+set eco_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend eco_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO cells to legalise: [llength $eco_cells]"
+set eco_names [lmap inst $eco_cells {$inst getName}]
+if {[llength $eco_names]} {
+  set_placement_padding -instances $eco_names -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $eco_names]} {
+  set_placement_padding -instances $eco_names -left 0 -right 0
+}
+check_placement -verbose
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set nets [changed_nets $before]
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO nets routed again: [llength $nets]"
+global_route -end_incremental
+
+# Should the router still stop on a pin without an access point, the nets
+# of that pin's cell lose their wires too and the route is run again.
+set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+set route_arguments [list -output_drc $drc_report -verbose 1]
+set attempts 3
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || $attempt == $attempts} {
+    utl::error FLW 960 "ECO route stopped: $message"
+  }
+  set cleared 0
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 961 "ECO route: no cell for pin $pin"
     }
-  }
-  puts "ECO nets routed again: [llength $nets]"
-  global_route -end_incremental
-
-  # Should the router still stop on a pin without access, every signal net
-  # is routed again on the incremental global route.
-  set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-  if {[catch {detailed_route {*}$route_arguments} message]} {
-    puts "ECO route stopped ($message), every signal net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
     }
-    detailed_route {*}$route_arguments
   }
-  global_connect
+  puts "ECO route stopped ($message) on [expr {[llength $pins] / 2}] pins, $cleared nets routed again"
+}
+global_connect
+
+# The stage writes no database while the router leaves a marker
+set handle [open $drc_report]
+set markers [regexp -all {violation type:} [read $handle]]
+close $handle
+puts "ECO route markers: $markers"
+if {$markers > 0} {
+  utl::error FLW 962 "ECO route left $markers markers, see $drc_report"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
