@@ -146,6 +146,7 @@ set dbu         [$block getDbUnitsPerMicron]
 set reach_dbu   [expr {round($leaf_reach_um * $dbu)}]
 set span_dbu    [expr {round($group_span_um * $dbu)}]
 set reach_index 0
+set reach_copies {}
 foreach name [lsort [array names leaf_slew]] {
   if {$leaf_slew($name) <= $leaf_slew_ps} {
     continue
@@ -188,6 +189,7 @@ foreach name [lsort [array names leaf_slew]] {
     $copy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $feed_net
+    lappend reach_copies $copy $driver_inst
     [$copy findITerm Y] connect $leaf
     foreach iterm $group {
       $iterm disconnect
@@ -198,6 +200,71 @@ foreach name [lsort [array names leaf_slew]] {
     $name $leaf_slew($name) [llength $far] [llength $groups]]
 }
 puts "Long leaves: $reach_index driver copies added"
+
+# A copy stands 50 to 70 um from its feed, and that wire made the copies'
+# registers 20 to 55 ps later than the rest of their gate's branch in run
+# C7, which took hold buffers on the paths between the branches. A copy that
+# is more than copy_late_ps later than its driver is fed instead from the
+# input of the buffer that drives its feed, one stage up on the same branch,
+# and keeps that feed where its lateness comes closer to zero. A clock gate
+# is never passed, so gated registers stay behind their gate.
+set copy_late_ps 10.0
+
+proc copy_lateness {copies} {
+  estimate_parasitics -placement
+  map_instances
+  set lateness {}
+  foreach {copy driver} $copies {
+    set copy_arrival   [clock_arrival $copy Y]
+    set driver_arrival [clock_arrival $driver Y]
+    if {$copy_arrival eq "" || $driver_arrival eq ""} {
+      utl::error FLW 943 "No clock arrival at [$copy getName] or [$driver getName]"
+    }
+    lappend lateness [expr {$copy_arrival - $driver_arrival}]
+  }
+  return $lateness
+}
+
+set refed {}
+if {$reach_index > 0} {
+  set lateness [copy_lateness $reach_copies]
+  foreach {copy driver} $reach_copies late $lateness {
+    if {$late <= $copy_late_ps} {
+      continue
+    }
+    set feed_net [[$copy findITerm A] getNet]
+    set upper ""
+    foreach iterm [$feed_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      continue
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect [[$upper findITerm A] getNet]
+    lappend refed $copy $driver $feed_net $late
+  }
+}
+if {[llength $refed] > 0} {
+  set pairs {}
+  foreach {copy driver feed_net late} $refed {
+    lappend pairs $copy $driver
+  }
+  set kept 0
+  foreach {copy driver feed_net late} $refed new_late [copy_lateness $pairs] {
+    if {abs($new_late) < abs($late)} {
+      incr kept
+      puts [format "Long leaf copy %s: %.1f ps late, %.1f ps from one stage up" [$copy getName] $late $new_late]
+    } else {
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect $feed_net
+      puts [format "Long leaf copy %s: %.1f ps late, %.1f ps from one stage up, feed kept" [$copy getName] $late $new_late]
+    }
+  }
+  puts "Long leaf copies fed one stage up: $kept of [expr {[llength $refed] / 4}]"
+}
 
 # ============================================================================
 # Macro clock pins
@@ -393,8 +460,17 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(NAROK_SDC)
 
+# The platform bars every xp cell, the delay cells among them. Hold repair
+# gets them back, because a descriptor input needs about 50 ps at FF against
+# the mean arrival, which took four or five BUFx2 a bit, and one HB4xp67
+# gives 34 ps for 1.4 times the area of a BUFx2.
+set hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_delay_cells
+
 estimate_parasitics -placement
 repair_timing_helper
+
+set_dont_use $hold_delay_cells
 
 detailed_placement
 check_placement -verbose
