@@ -95,25 +95,112 @@ finish: eco
 # Hand-off views
 # ============================================================================
 
-# Each timing view is written in a session with one corner loaded, because
+# Every view comes from the final database in VIEWS_FROM, and nothing is
+# rebuilt after it. The timing views are written by the flow's abstract step,
+# one session for each mode and corner with only that corner loaded, because
 # with both loaded the fast view gets the slow corner's clock-to-output.
-HANDOFF := build/handoff
+# ASAP7 has one extraction rule set, so the SPEF of both corners is the
+# flow's own extraction of the final database.
+HANDOFF    := build/handoff
+VIEWS_FROM := $(RESULTS_DIR)
+VIEWS_WORK := build/views
+
+VIEWS_RESULTS = $(VIEWS_WORK)/results/asap7/$(DESIGN)/base
+VIEWS_SCRIPTS = scripts/abstract_outline.tcl scripts/vt_mix.tcl
+
+ORFS_VIEWS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=flow/config.mk \
+               WORK_HOME=$(VIEWS_WORK) \
+               FLOW_VARIANT=base \
+               DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 views: finish
-	$(STAGE) views finish "flow/narok_tad.sdc flow/narok_tad_shift.sdc scripts/vt_mix.tcl" $(HANDOFF)/narok_tad.lef -- \
+	$(STAGE) views finish "flow/narok_tad.sdc flow/narok_tad_shift.sdc $(VIEWS_SCRIPTS)" $(HANDOFF)/narok_tad.lef -- \
 	  $(MAKE) --no-print-directory do-views
+
+# Mode SDC for the timing views. write_timing_model counts the driving cell
+# of the clock port into every arc, so the copy leaves set_driving_cell out.
+# The tree is built, so the copy propagates the clocks as sign-off does.
+define views_sdc
+	! grep -n '^set_driving_cell.*\\$$' $(2)
+	echo 'set ::clock_tree_built 1' > $(VIEWS_RESULTS)/views_$(1).sdc
+	grep -v '^set_driving_cell' $(2) >> $(VIEWS_RESULTS)/views_$(1).sdc
+	! grep -n 'set_driving_cell' $(VIEWS_RESULTS)/views_$(1).sdc
+
+endef
+
+# Timing view of one mode at one corner. The abstract step reads the SDC and
+# SPEF of its stage by name, so both are put in place under those names.
+define timing_view
+	cp $(VIEWS_RESULTS)/views_$(1).sdc $(VIEWS_RESULTS)/6_final.sdc
+	ln -sfn $(abspath $(HANDOFF)/$(DESIGN)_$(2).spef) $(VIEWS_RESULTS)/6_final.spef
+	$(ORFS_VIEWS) do-generate_abstract CORNERS=$(2)
+	mv $(VIEWS_RESULTS)/$(DESIGN)_$(2).lib $(HANDOFF)/$(3)_$(2).lib
+
+endef
 
 .PHONY: do-views
 do-views:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS_DIR)/$(DESIGN)_slow.lib $(RESULTS_DIR)/$(DESIGN)_fast.lib $(HANDOFF)/
-	cp $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.spef $(HANDOFF)/
+	rm -rf $(HANDOFF) $(VIEWS_WORK)
+	mkdir -p $(HANDOFF) $(VIEWS_RESULTS)
+	ln -s $(abspath $(VIEWS_FROM)/6_final.odb) $(VIEWS_RESULTS)/6_final.odb
+	cp $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final.v $(HANDOFF)/
 	cp flow/narok_tad.sdc flow/narok_tad_shift.sdc $(HANDOFF)/
-	VT_ODB=$(RESULTS_DIR)/6_final.odb VT_REPORT=$(HANDOFF)/vt_mix.rpt $(OPENROAD) -exit scripts/vt_mix.tcl
-	cp $(RESULTS_DIR)/$(DESIGN).lef $(HANDOFF)/narok_tad.lef
+	cp $(VIEWS_FROM)/6_final.spef $(HANDOFF)/$(DESIGN)_slow.spef
+	cp $(VIEWS_FROM)/6_final.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	$(call views_sdc,func,flow/narok_tad.sdc)
+	$(call views_sdc,shift,flow/narok_tad_shift.sdc)
+	$(call timing_view,func,slow,$(DESIGN))
+	$(call timing_view,func,fast,$(DESIGN))
+	$(call timing_view,shift,slow,$(DESIGN)_shift)
+	$(call timing_view,shift,fast,$(DESIGN)_shift)
+	VT_ODB=$(VIEWS_FROM)/6_final.odb VT_REPORT=$(HANDOFF)/vt_mix.rpt $(OPENROAD) -exit scripts/vt_mix.tcl
+	OUTLINE_ODB=$(VIEWS_FROM)/6_final.odb OUTLINE_LEF_IN=$(VIEWS_RESULTS)/$(DESIGN).lef \
+	  OUTLINE_LEF_OUT=$(HANDOFF)/$(DESIGN).lef $(OPENROAD) -exit scripts/abstract_outline.tcl
+
+# ============================================================================
+# Hand-off view read-back
+# ============================================================================
+
+# The LEF abstract and the netlist are read into a fresh session with the
+# platform's LEFs and checked against the final database. Each Liberty view
+# is read into OpenSTA and timed against the flat block at its corner, with
+# the SDC copy that it was written from. Every check runs, and the target
+# fails when any of them finds a load error or a difference.
+READBACK := build/views_readback
+
+READBACK_CHECKS := readback-lef readback-func-slow readback-func-fast readback-shift-slow readback-shift-fast
+
+.PHONY: views-readback do-views-readback $(READBACK_CHECKS)
+views-readback: views
+	$(MAKE) --no-print-directory do-views-readback
+
+do-views-readback:
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	READBACK_PHASE=database READBACK_ODB=$(VIEWS_FROM)/6_final.odb READBACK_EXPECT=$(READBACK)/database.tcl \
+	  $(OPENROAD) -exit scripts/readback_physical.tcl
+	@status=0; \
+	for check in $(READBACK_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "=== passed: $$check"; else echo "=== FAILED: $$check"; status=1; fi; \
+	done; \
+	exit $$status
+
+readback-lef:
+	READBACK_PHASE=views READBACK_EXPECT=$(abspath $(READBACK)/database.tcl) \
+	  READBACK_LEF=$(abspath $(HANDOFF)/$(DESIGN).lef) READBACK_NETLIST=$(abspath $(HANDOFF)/6_final.v) \
+	  READBACK_WORK=$(abspath $(READBACK)) \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(abspath scripts/readback_physical.tcl)
+
+# Mode and corner from the target's name, the view's name from both
+readback-func-slow readback-func-fast readback-shift-slow readback-shift-fast: readback-%:
+	READBACK_MODE=$(firstword $(subst -, ,$*)) READBACK_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$(lastword $(subst -, ,$*)).spef) \
+	  READBACK_FIGURES=$(abspath $(READBACK)/flat_$*.tcl) \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(abspath scripts/readback_flat.tcl) CORNERS=$(lastword $(subst -, ,$*))
+	READBACK_LIB=$(HANDOFF)/$(DESIGN)$(if $(filter shift-%,$*),_shift)_$(lastword $(subst -, ,$*)).lib \
+	  READBACK_FIGURES=$(READBACK)/flat_$*.tcl READBACK_REPORT=$(READBACK)/liberty_$*.rpt READBACK_WORK=$(READBACK) \
+	  sta -no_splash -exit scripts/readback_model.tcl
 
 # ============================================================================
 # Checks

@@ -3,7 +3,7 @@
 # Placed cells coloured by block, as a PNG
 # ----------------------------------------------------------------------------
 
-# Run in KLayout: klayout -zz -rd def_file=IN.def -rd png_file=OUT.png -r scripts/placement_picture.py
+# Run in KLayout: klayout -zz -rd def_file=IN.def -rd png_file=OUT.png [-rd width_px=N] -r scripts/placement_picture.py
 
 import os
 import pya
@@ -21,7 +21,7 @@ GROUPS = [
     ("ingress and hash",  ("u_ingress/", "u_ingress.", "u_hash/", "u_hash."), 0xff7f0e),
     ("register block",    ("u_core_regs/", "u_apb_slave/", "u_apb_reset_sync", "u_core_reset_sync"), 0x9467bd),
     ("verdict",           ("u_verdict",),                                    0xe377c2),
-    ("taps",              ("TAP_", "PHY_"),                                  0xc8c8c8),
+    ("taps and fill",     ("TAP_", "PHY_", "FILLER", "DECAP"),               0xe4e4e4),
     ("buffers and glue",  ("",),                                             0x8c564b),
 ]
 
@@ -61,7 +61,17 @@ for instance in top.each_inst():
     name = str(instance.property(1) or "").replace("\\", "")
     canvas.shapes(layers[group_of(name, cell)]).insert(instance.bbox())
 
-canvas.shapes(outline).insert(top.bbox())
+# The die is the L. DIEAREA lists its corners, in DEF units.
+with open(def_file) as handle:
+    text = handle.read(200000)
+units = float(text.split("UNITS DISTANCE MICRONS")[1].split(";")[0])
+corners = text.split("DIEAREA")[1].split(";")[0].replace("(", " ").replace(")", " ").split()
+points = [pya.Point(int(round(float(x) / units / picture.dbu)), int(round(float(y) / units / picture.dbu)))
+          for x, y in zip(corners[0::2], corners[1::2])]
+if len(points) == 2:
+    canvas.shapes(outline).insert(pya.Box(points[0], points[1]))
+else:
+    canvas.shapes(outline).insert(pya.Polygon(points))
 for layer_index in source.layer_indexes():
     info = source.get_info(layer_index)
     text = info.name or ""
@@ -95,5 +105,7 @@ add_layer(keepout, 0xffffff, 0x000000, 5, 2)
 add_layer(pins, 0x000000, 0x000000, 0, 2)
 add_layer(outline, 0xffffff, 0x000000, 1, 2)
 view.zoom_fit()
-view.save_image(png_file, 1600, 1100)
+width_px = int(globals().get("width_px", 1600))
+box = canvas.dbbox()
+view.save_image(png_file, width_px, int(width_px * box.height() / box.width()))
 print("placement picture: " + png_file)
