@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 OPENROAD := openroad -no_splash -no_init -threads 8
 
-.PHONY: all synth outline floorplan place cts grt route eco finish views signoff ci \
+.PHONY: all synth outline floorplan place cts grt route eco finish views signoff ci final-picture drop-map \
         check-floorplan vt-mix picture layout-picture early loop-slack reset-x \
         reset-x-final scan-shift clock-tree power-sources clean
 
@@ -295,6 +295,16 @@ picture: place
 layout-picture: finish
 	klayout -zz -rd gds_file=$(RESULTS_DIR)/6_final.gds -rd lyp_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd png_file=$(WORK_HOME)/routed.png -r scripts/layout_picture.py
+
+# Final cells coloured by block over the die L, for the README
+final-picture: finish
+	klayout -zz -rd def_file=$(RESULTS_DIR)/6_final.def -rd png_file=$(WORK_HOME)/final.png -rd width_px=640 \
+	  -r scripts/placement_picture.py
+
+# Static drop maps of the last whole sign-off run
+drop-map:
+	python3 scripts/drop_map.py build/signoff/full/ir/VDD.voltage.csv $(WORK_HOME)/ir_vdd.png --supply 0.7
+	python3 scripts/drop_map.py build/signoff/full/ir/VSS.voltage.csv $(WORK_HOME)/ir_vss.png --supply 0
 
 clean:
 	rm -rf $(WORK_HOME)

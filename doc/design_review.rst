@@ -6,7 +6,9 @@ Before design work the plan in the Narok-TAD Specification was reviewed
 independently, from the requirements and the plan alone. Each finding below
 was shown with a concrete failing case and checked against the plan and the
 platform views, and the plan was fixed where a fix is given. Findings R1 to R9
-come from the first review and C1 to C6 from the second. Later work that
+come from the first review and C1 to C6 from the second. Findings F1 to F4
+come from a review of the routed design of run S3, read as chip integration
+would read it, and reopened the RTL freeze for F1. Later work that
 changes the architecture is reviewed in the same way.
 
 
@@ -96,4 +98,26 @@ those of the flow.
 | C6  | STATUS was behind the bridge, so in core | medium   | STATUS is served in the apb_clk    | ``tb run test=resets``   |
 |     | reset and initialisation every read of   |          | domain from synchronised           |                          |
 |     | it ended with PSLVERR.                   |          | CORE_ACTIVE and CORE_READY.        |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| F1  | SEGMENTS stayed at 64, though the first  | medium   | SEGMENTS = 128, the accepted value | ``tb run`` of every test |
+|     | synthesis gave 38,706 cells against the  |          | nearest the estimate. Synthesis    | at 128, coverage and     |
+|     | estimate of about 49,000 and 32 to 128   |          | gives 39,276 cells, stated as the  | mutants; placement run   |
+|     | were accepted.                           |          | corrected planned size.            | P8                       |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| F2  | The die was a 171.18 x 115.56 um         | high     | The die is the six-point L with a  | placement run P8,        |
+|     | rectangle (1.481:1) with the notch only  |          | 3:2 box; the core is the L inset   | floorplan check,         |
+|     | blocked inside it, so the abstract gave  |          | by the margin; the descriptor pins | ``signoff run --early``, |
+|     | chip integration a block over the        |          | stand on the die's notch edges;    | views read-back          |
+|     | parser's notch.                          |          | the LEF carries the L as OVERLAP.  |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| F3  | The ECO route stopped on DRT-1231 at an  | high     | ECO cells keep a site clear on     | ECO stage of run E9      |
+|     | SE pin beside a new hold buffer, and its |          | each side and move alone; only the |                          |
+|     | fallback ended at 645 router markers,    |          | nets at a pin without access are   |                          |
+|     | 38 of them shorts, on the handed-off     |          | routed again; the stage fails on   |                          |
+|     | database.                                |          | any marker.                        |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| F4  | The tree step added 2,117 hold buffers,  | medium   | Hold repair uses the HB delay      | ``hold_buffers.tcl`` on  |
+|     | 1,295 of them on descriptor inputs at    |          | cells; late long-leaf copies are   | the tree step of C8,     |
+|     | four or five BUFx2 a bit, and routed     |          | fed one stage up. Register skew    | clock-tree script        |
+|     | utilisation reached 55.19%.              |          | and insertion delay stay open.     |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+

@@ -29,8 +29,8 @@ machine, the loops stay inside one lane, and no budget is split between levels.
 The lanes are kept together by placement guidance rather than by hardening.
 
 The interpolation tables are sized by the parameter ``SEGMENTS``, the number of
-segments in each table. The plan uses 64, and 32 or 128 are accepted once the
-first synthesis gives the area. The reference model in ``model/`` takes the
+segments in each table. The plan started at 64, with 32 or 128 accepted once
+the first synthesis gave the area, and the design uses 128 (section 18). The reference model in ``model/`` takes the
 same parameter, and the RTL is bit-exact against it.
 
 The following names are fixed, and the sign-off limits use them.
@@ -43,7 +43,7 @@ Module prefix      ``tad_``
 Clocks             ``core_clk`` (889 ps) and ``apb_clk`` (10 ns), asynchronous
 Resets             ``core_rst_n`` and ``apb_rst_n``, active low, raw at the pins
 Modes              ``func``, and ``shift`` (scan shift, both clocks at 10 ns)
-Sizing parameter   ``SEGMENTS`` (32, 64 or 128, default 64)
+Sizing parameter   ``SEGMENTS`` (32, 64 or 128, default 128)
 =================  =============================================================
 
 
@@ -702,67 +702,67 @@ of chains, from the first synthesis (section 13.2).
 13.1 Outline
 ------------
 
-The outline is an L. Its bounding box is 3:2, width to height, and the notch
-in the upper right, which holds the parser's flow-hash block, is 40% of the
-width by 50% of the height. The L therefore holds 80% of the box. Utilisation
-is standard-cell and macro area over the core area of the L, and the starting
-figure is 52%. The outline is frozen at RTL freeze and does not grow.
+The outline is an L, and the die is the L itself. Its bounding box is 3:2,
+width to height, and the notch in the upper right, which holds the parser's
+flow-hash block, is 40% of the box width by 50% of its height, so the L holds
+80% of the box. The core is the die L inset by the margin m on every edge, the
+notch's inner edges included, so the core's notch has the die notch's width
+and height and stands m further down and to the left. The outline is frozen
+at RTL freeze and does not grow.
 
-The outline follows from the cell count by the following formulas.
+Utilisation is counted on the synthesised netlist: its standard-cell area plus
+the macro area, over the core area of the L, with a starting figure of 52%.
+The scan flops replace plain flops after synthesis, and their extra area (the
+scan surcharge) is given separately. Placed and routed utilisation are
+reported with their growth by cell class, and are not the sizing figure.
+
+The outline follows from the synthesised area by the following formulas, with
+m = 2.16 um (eight rows).
 
 ::
 
-    A_cells  = N_cells * a_cell
     A_macros = 6 * 8.36 * 33.60 + 3 * 8.36 * 28.00 = 2,387.6 um2
-    A_L      = (A_cells + A_macros) / 0.52
-    A_box    = A_L / 0.8
-    H        = sqrt(A_box / 1.5)
-    W        = 1.5 * H
+    H        = k * 0.54 um,  k the least integer that gives utilisation <= 52%
+    W        = 1.5 H
     notch    = 0.4 W  x  0.5 H
+    A_core   = (W - 2m) (H - 2m) - 0.2 W H
+    util     = (A_cells + A_macros) / A_core
 
-H is rounded up to whole rows of 0.27 um and W to whole sites of 0.054 um. With
-the estimate of 49,000 cells at an assumed 0.13 um2 each, the figures are those
-of the following table. They are estimates, to be replaced by the figures of
-the first synthesis.
+A step of two rows keeps half the height, and so the notch's lower edge, on a
+row, and 0.4 W = 0.324 k um is a whole number of 0.054 um sites. With the
+estimate of 49,000 cells at an assumed 0.13 um2 each, the box would be about
+177.7 x 118.5 um. This estimate is replaced by the figures of the synthesis at
+RTL freeze in section 13.2.
 
-=======================  ====================
-Quantity                 Estimate
-=======================  ====================
-A_cells                  6,370 um2
-A_macros                 2,388 um2
-A_L                      16,840 um2
-A_box                    21,050 um2
-W x H                    177.7 x 118.5 um
-Notch                    71.1 x 59.2 um
-=======================  ====================
+13.2 Figures from the synthesis at RTL freeze
+---------------------------------------------
 
-13.2 Figures from the first synthesis
--------------------------------------
-
-The outline was recomputed from the first synthesis at ``SEGMENTS`` = 64 by
+The outline was computed from the synthesis at ``SEGMENTS`` = 128 by
 ``scripts/size_outline.py``, which writes ``flow/outline.mk``. The measured
-figures are given in the following table. The cell count is below the estimate
-of 49,000, and the outline follows the measured area, so the block is smaller
-than the estimate of section 13.1.
+figures are given in the following table. The die box is within the
+specification's 20,500 um2.
 
-=======================================  ===========================
-Figure                                   First synthesis
-=======================================  ===========================
-Standard-cell instances                  38,478
-Standard-cell area (um2)                 5,333.2
-Mean cell area a_cell (um2)              0.139
-Flops on core_clk and on apb_clk         6,977 and 90
-Clock gates                              44
-Cell area of lanes 0, 1 and 2 (um2)      1,515, 1,520 and 1,517
-A_L (um2)                                14,849
-Core W x H (um)                          166.86 x 111.24
-Die W x H (um)                           171.18 x 115.56
-Notch (um)                               66.74 x 55.62
-Chain length, core_clk and apb_clk       464 to 465, and 80
-=======================================  ===========================
+=======================================  =====================================
+Figure                                   Synthesis at RTL freeze
+=======================================  =====================================
+Standard-cell instances                  39,276
+Standard-cell area (um2)                 5,405.3
+Mean cell area a_cell (um2)              0.138
+Die box W x H (um)                       174.96 x 116.64 (20,407.3 um2)
+Die notch (um)                           69.984 x 58.32, from (104.976, 58.32)
+Core L corners (um)                      (2.16, 2.16) (172.8, 2.16)
+                                         (172.8, 56.16) (102.816, 56.16)
+                                         (102.816, 114.48) (2.16, 114.48)
+Core area of the L (um2)                 15,084.8
+Die area of the L (um2)                  16,325.9
+Utilisation, synthesised netlist         51.66%
+Scan surcharge (um2)                     512.9, 3.40 points, 7,035 scan flops
+Chain length, core_clk and apb_clk       463 to 464, and 80
+=======================================  =====================================
 
-The flop counts are those left after the floorplan's removal of dead logic.
-Fourteen synchroniser flops stay out of the chains.
+The next smaller die (k one less) would give 52.16%. The chain lengths are
+those of placement run P8. Fourteen synchroniser flops stay out of the
+chains.
 
 13.3 Regions
 ------------
@@ -1037,30 +1037,27 @@ utilisation over the L, the clock skew and insertion delay, and the Vt mix.
 18 RTL freeze
 =============
 
-The RTL is frozen at ``SEGMENTS`` = 64, with the outline below. From the
-freeze on, an RTL change needs a reason from a report, a review or a failing
-test, given in its commit message. The figures of the frozen design are listed
-in the following table. Cell counts exclude the nine macros, and the placed
-count excludes tap cells.
+The RTL is frozen at ``SEGMENTS`` = 128, with the outline of section 13. The
+first freeze at 64 was reopened by a review finding (F1 of the Narok-TAD
+Design Review), because 64 left the design 21% under the cell estimate while
+128 was accepted. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit message. The figures
+of the frozen design are listed in the following table. Cell counts exclude
+the nine macros.
 
 =====================================  ===========================================
 Figure                                 Value
 =====================================  ===========================================
-``SEGMENTS``                           64
-Synthesised standard cells             38,706 (38,715 instances with the macros)
-Placed logic cells                     37,623
-Core bounding box                      166.86 x 111.24 um (3:2)
-Notch                                  66.744 x 55.62 um, upper right
-Die bounding box                       171.18 x 115.56 um, 19,781.6 um2
-Core area of the L                     14,849.2 um2
-Die area of the L                      15,800.3 um2 (the box less the notch out to
-                                       the die edge, 68.904 x 57.78 um)
-Utilisation over the L, placed         55.00%, 51.54% without the scan surcharge
-                                       of 514 um2
+``SEGMENTS``                           128
+Synthesised standard cells             39,276 (planned size, corrected from the
+                                       estimate of about 49,000)
+Die box                                174.96 x 116.64 um, 20,407.3 um2 (3:2)
+Die notch                              69.984 x 58.32 um, upper right
+Core area of the L                     15,084.8 um2
+Utilisation, synthesised netlist       51.66%, 55.02% placed with the scan
+                                       surcharge (run P8)
 =====================================  ===========================================
 
-The first synthesis gave 38,706 cells against the estimate of about 49,000.
-``SEGMENTS`` changes a lane by about 60 cells, so the range of 32 to 128 cannot
-close that gap, and the design is neither padded nor cut. The outline was sized
-from the measured area for 52% and is not enlarged.
-
+At 64 segments synthesis gave 38,706 cells, and at 128 it gives 39,276, so the
+range of 32 to 128 cannot reach the estimate. The measured count at 128 is
+the corrected planned size, and the design is neither padded nor cut.

@@ -596,3 +596,76 @@ again was the smaller step. In the clone, ``make place`` took 17 min
 (synthesis, floorplan, placement), and ``make signoff`` then took 3 h 53 min
 from the tree step to the last own check, at 8 threads.
 
+
+2.17 P8a, C8a and P8, the L die at SEGMENTS = 128 and the grid
+----------------------------------------------------------------
+
+Synthesis at ``SEGMENTS`` = 128 gave 39,276 standard cells of 5,405.3 um2
+(38,706 at 64). ``scripts/size_outline.py`` then sized the die as the L
+itself: 174.96 x 116.64 um in its box (20,407.3 um2, exactly 3:2), notch
+69.984 x 58.32 um, core L of 15,084.8 um2 inset by 2.16 um, 51.66% from the
+synthesised netlist. ``initialize_floorplan`` took the six points::
+
+    [INFO IFP-0106] Initializing floorplan in polygon mode.
+    [INFO IFP-1002] Added 416 polygon-aware rows for site asap7sc7p5t.
+
+No row, cell or grid shape reached into the notch on the floorplan database.
+P8a is the placement of that floorplan with S3's grid, at -27.5 ps of setup.
+
+The drop map of S3 (``scripts/drop_map.py`` on its ``ir/VSS.voltage.csv``)
+shows the drop building up at the bottom macros and in the channels beside
+them, and along the bottom edge, where VSS has no feed below y = 20 um. The
+block takes a feed only where a chip M8 strap crosses an M7 strap of its net,
+and with M7 at 10.8 um per net a state macro 8.36 um wide had at most one
+strap of each net above it. Grid variants were judged on P8a by a scratch
+OpenROAD session (not committed): the grid ripped up and rebuilt, uniform
+cell power by area (24 mW in total), each macro at its Liberty power plus the
+locked adder (9.19 mW a count macro, 8.19 mW a state macro), feeds by the
+rule of ``scripts/power_sources.tcl``, and the kit's layer resistances. On
+S3's final database the same session read 14.9 and 16.8 mV, against
+sign-off's 15.0 and 17.0 mV, so the estimate follows sign-off there.
+
+======================================================  =========  =========
+Grid on P8a                                             VDD (mV)   VSS (mV)
+======================================================  =========  =========
+S3's grid (M7 10.8 um, M6 5.4 um, macro M5 0.12 um)     14.9       16.9
+M7 at 5.4 um                                            9.8        11.7
+M7 5.4 um, macro grid M6 at 2.7 um joined to M7         10.8       13.7
+M7 5.4 um, M6 at 2.7 um                                 7.5        9.3
+M7 5.4 um, M6 2.7 um, macro M5 straps 0.216 um          6.0        7.9
+======================================================  =========  =========
+
+The last line was kept. M6 and M7 carried 11.8% and 0.2% of their capacity in
+G7, so the wider use of both by the grid costs little routing. The macro
+grid with its own M6 straps was worse, and was not followed further.
+
+C8a is a trial of the tree step on P8a, whose hold repair was given the HB
+delay cells. It needed 839 hold cells, all HB4xp67, against 2,117 BUFx2 in
+C7, and one on each descriptor bit (1,295 in C7). The long-leaf copies read
+12 to 36 ps late against their drivers at SS; fed one stage up, most read 31
+to 50 ps early, so a copy is moved only where that comes closer.
+
+P8 is the placement with the new grid: -36.6 ps of setup and -0.38 ns of TNS
+at placement, 55.02% over the core L with the scan surcharge and 51.62%
+without it. ``signoff run --early`` on P8 passed (lock, sdc, constrained,
+exceptions and taps) with the polygon die, and the floorplan and scan target
+check passed on P8.
+
+======================================  ==================  ==================
+Hold cells by cause, tree step          C7 (S3)             C8
+======================================  ==================  ==================
+Descriptor ports                        1,295               380 (HB4xp67)
+APB and scan ports                      44                  38
+Scan shift, same and other gate         78                  63
+Macro paths                             0                   7
+Other, different gate                   699                 390
+Other, same gate                        1                   2
+Total                                   2,117               880
+======================================  ==================  ==================
+
+The C7 column was classified by ``scripts/hold_buffers.tcl`` on the database
+of S3's clean clone. In C7 the 324 cells between ``u_e2_gate`` and
+``u_e3_gate`` came mostly from registers on late long-leaf copies; in C8
+that pair took 107. C8 ended at -3.72 ps of setup, -4.0 ps of TNS and
++7.14 ps of hold, with the registers' late arrival at SS between 377.9 and
+471.7 ps (C7: 380.4 to 477.4).
