@@ -187,16 +187,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO cells to legalise: [llength $eco_cells]"
-set eco_names [lmap inst $eco_cells {$inst getName}]
-if {[llength $eco_names]} {
-  set_placement_padding -instances $eco_names -left 1 -right 1
+
+# Padding takes timing instances, found by their database names, because
+# the names hold brackets that a name pattern would read as wildcards
+foreach cell [get_cells -hierarchical *] {
+  set timing_cell([[sta::sta_to_db_inst $cell] getName]) $cell
+}
+set padded [lmap inst $eco_cells {set timing_cell([$inst getName])}]
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-if {[llength $eco_names]} {
-  set_placement_padding -instances $eco_names -left 0 -right 0
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
 }
 check_placement -verbose
 
@@ -216,6 +222,7 @@ global_route -end_incremental
 # Should the router still stop on a pin without an access point, the nets
 # of that pin's cell lose their wires too and the route is run again.
 set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+file delete -force $drc_report
 set route_arguments [list -output_drc $drc_report -verbose 1]
 set attempts 3
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
@@ -247,10 +254,18 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
 }
 global_connect
 
-# The stage writes no database while the router leaves a marker
-set handle [open $drc_report]
-set markers [regexp -all {violation type:} [read $handle]]
-close $handle
+# The stage writes no database while the router leaves a marker. The count
+# is the router's last, and its report's when it wrote one.
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if {[llength $counts] == 0} {
+  utl::error FLW 963 "ECO route: no violation count in the router's output"
+}
+set markers [lindex $counts end]
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [expr {max($markers, [regexp -all {violation type:} [read $handle]])}]
+  close $handle
+}
 puts "ECO route markers: $markers"
 if {$markers > 0} {
   utl::error FLW 962 "ECO route left $markers markers, see $drc_report"
