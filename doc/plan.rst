@@ -909,27 +909,43 @@ the router's patches from the database in memory.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
 block's supply pins. Nothing of the block is drawn on M8 or M9, which are chip
-power. Each macro gets M5 straps across its M4 supply bars.
+power. The straps are given in the following table, each pitch for one net.
+
+=========  ==========  ==========  ==============================================
+Layer      Width (um)  Pitch (um)  Use
+=========  ==========  ==========  ==============================================
+M1, M2     0.018       0.54        Rails along the rows
+M5         0.12        5.4         Core straps, vias to the rails
+M5         0.216       2.16        Over each macro, a via at every M4 supply bar
+M6         0.288       2.7         Core straps over the whole L, macros included
+M7         0.544       5.4         Supply pins, feeds from the chip's M8 straps
+=========  ==========  ==========  ==============================================
 
 The IR analysis rests on the following assumptions.
 
-- The chip's M8 straps run horizontally at about 20 um for each net, and feed
-  the block only at their crossings with the block's M7 straps. The
-  Narok-TAD Integration Notes state this pitch.
-- Each count macro draws 3 mW and each state macro 2 mW, 24 mW for the nine,
-  which is 34 mA at the 0.7 V of the typical corner.
+- The chip's M8 straps run horizontally at about 20 um for each net, VSS half
+  a pitch above VDD, and feed the block only at their crossings with the
+  block's M7 straps of the same net. The Narok-TAD Integration Notes state
+  this pitch. The M7 pitch therefore sets the number of feeds, about 150 for
+  VDD and 120 for VSS.
+- Each count macro draws 3 mW and each state macro 2 mW, 24 mW for the nine.
+  Sign-off adds these figures to the power that the macros' Liberty already
+  gives, so the analysis runs with more macro power than the specification's
+  figures.
 - The standard cells draw the power of the workload run on the final netlist.
 - The limit is 2% of the supply on each rail, 14 mV at 0.7 V. It is the
   block's share, and the drop in the chip's grid above M8 adds to it.
 
-Each count macro is 33.6 um tall and each state macro 28.0 um, so every macro
-lies under at least one M8 strap of each net.
+With M7 at 10.8 um and M6 at 5.4 um (run S3) the drop reached 2.43% on VSS and
+2.14% on VDD, both at the state macros of the lower band, where a macro 8.36
+um wide had at most one M7 strap of each net above it and VSS has no M8 strap
+below y = 20 um. The present pitches were chosen from the estimates of run
+record 2.17.
 
-The M5 to M7 straps end at the notch's keep-out, so a rail that lies on the
-notch's lower edge gets no vias right of the notch's left edge. In run S2 the
-top row under the notch took its VSS from such a rail, fed only from its left
-end, and its far cells dropped 114 mV. That row is therefore shortened to the
-notch's left edge like the rows above it, which leaves 18 um2 of row unused.
+The M5 to M7 straps end at the die's notch. The top row under the notch would
+have its upper rail on the core's notch edge, where no M5 strap reaches it, so
+that row is shortened to the notch's left edge like the rows above it. In run
+S2 such a rail, fed only from its left end, dropped 114 mV at its far cells.
 
 
 16 Threshold voltage mix

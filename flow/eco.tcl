@@ -42,10 +42,12 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
-# Nets of new, resized or moved cells, and of every cell within a few sites
-# of one. The router stopped on a neighbour's pin with no access point
-# (DRT-1231) when only the changed cells' nets were routed again.
-set neighbour_um 2.0
+# Nets of new, resized or moved cells, and of every cell within
+# neighbour_um of one. A reach of 2 um sent 6,944 nets to the router for 299
+# cells in run E9, which then did not converge, so only the changed cells'
+# nets are routed again. A neighbour's pin left without an access point
+# (DRT-1231) is handled by the retry below.
+set neighbour_um 0.0
 
 proc changed_nets {before} {
   set dbu    [$::block getDbUnitsPerMicron]
@@ -64,6 +66,10 @@ proc changed_nets {before} {
 
   set touched [dict create]
   foreach inst $changed {
+    dict set touched [$inst getName] $inst
+  }
+  set searched [expr {$::neighbour_um > 0 ? $changed : {}}]
+  foreach inst $searched {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
@@ -111,9 +117,11 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
+  # A hold repair delay cell is a buffer too, and counts as the port's own
   set bare 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
       set bare 1
     }
   }

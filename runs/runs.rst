@@ -41,6 +41,13 @@ G7     Global route                    82bce65     +0.01     0.0         +9.45  
 R7     Detailed route                  82bce65     +8.10     0.0         +5.79       0         0      6,403
 E8     ECO and recovery on R7          cdfadd8     +8.63     0.0         +9.17       -         645    6,322
 S3     Whole sign-off of E8            cdfadd8     +8.63     0.0         +9.07       -         0      6,322
+P8a    Detailed placement (S3 grid)    0033bf6     -27.5     not read    not read    not run   -      5,989
+C8a    Clock tree (trial) on P8a       a46a53e     -6.82     -0.044      +3.14       -         -      6,346
+P8     Detailed placement              0033bf6     -36.6     -0.38       not read    not run   -      5,989
+C8     Clock tree                      a46a53e     -3.72     -0.0040     +7.14       -         -      6,244
+G8     Global route                    a46a53e     +0.48     0.0         not read    0         -      not read
+R8     Detailed route                  a46a53e     +1.95     0.0         +5.27       0         0      not read
+E9     ECO on R8 (failed)              263785e     not read  not read    not read    -         572    not read
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -669,3 +676,48 @@ of S3's clean clone. In C7 the 324 cells between ``u_e2_gate`` and
 that pair took 107. C8 ended at -3.72 ps of setup, -4.0 ps of TNS and
 +7.14 ps of hold, with the registers' late arrival at SS between 377.9 and
 471.7 ps (C7: 380.4 to 477.4).
+
+2.18 G8, R8 and E9, the route of the new grid and an ECO that did not converge
+--------------------------------------------------------------------------------
+
+G8 is the global route of C8: no overflow on any layer, with M6 at 13.8% and
+M7 at 0.5% of their capacity after the grid took its share, and +0.48 ps of
+setup after repair, which added 30 buffers and 263 hold buffers (BUFx2, since
+the flow's global-route step sets the platform's list of barred cells after
+the hooks). R8 is its detailed route: 0 violations after its iterations, 62
+min at 8 threads, 406,147 vias::
+
+    [INFO DRT-0199]   Number of violations = 11835.
+    [INFO DRT-0199]   Number of violations = 702.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage read R8, extracted, at +1.95 ps of setup at SS and +5.27 ps of
+hold at FF, so neither repair was needed. It still found 277 ports "without
+a buffer": the port test took only BUF masters as buffers, and the tree
+step's hold repair had put an HB4xp67 delay cell right at most descriptor
+inputs. E9 therefore added 277 port buffers and, at the 10 ps hold margin,
+22 hold buffers; 299 changed cells with 5,891 neighbours sent 6,944 nets to
+be routed again. The padded legalisation was clean. The route stopped once
+on DRT-1231 and was run again on the nets of the two cells, as the stage now
+does::
+
+    [ERROR DRT-1231] Pin u_lane1/u_count_update/e1_word\[118\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_lane0/u_count_update/e1_word\[83\]$_DFF_P_/SI does not have access point
+    ECO route stopped (DRT-1231) on 2 pins, 10 nets routed again
+
+The second route held at 572 markers from its tenth iteration to its 64th
+(281 metal spacing, 130 recheck, 102 end-of-line keep-out, 29 shorts), mostly
+on M2 and spread over the die, 232 of them against a supply rail and 136 on
+the clock root nets. The stage then failed as it now must, and wrote no
+database::
+
+    ECO route markers: 572
+    [ERROR FLW-0962] ECO route left 572 markers
+
+The ECO as a whole was not needed: the 277 port buffers stood in front of
+delay cells, which are buffers by function. The port test now takes an HB
+cell as the port's own buffer. The failure to converge on some 7,000 nets,
+seen in S3 as well, stays open: the neighbour reach of 2 um that was added
+against DRT-1231 multiplied the nets to route twentyfold, and with the retry
+on DRT-1231 in place the next step is to route only the changed cells' nets.

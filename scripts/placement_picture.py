@@ -101,7 +101,9 @@ def add_layer(layer, colour, frame, dither, width=1):
 view.clear_layers()
 for name, _, colour in GROUPS:
     add_layer(layers[name], colour, colour, 0)
-add_layer(keepout, 0xffffff, 0x000000, 5, 2)
+# With the die drawn as the L, the notch's keep-out would only redraw its edges
+if len(points) == 2:
+    add_layer(keepout, 0xffffff, 0x000000, 5, 2)
 add_layer(pins, 0x000000, 0x000000, 0, 2)
 add_layer(outline, 0xffffff, 0x000000, 1, 2)
 view.zoom_fit()
