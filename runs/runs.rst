@@ -721,3 +721,17 @@ cell as the port's own buffer. The failure to converge on some 7,000 nets,
 seen in S3 as well, stays open: the neighbour reach of 2 um that was added
 against DRT-1231 multiplied the nets to route twentyfold, and with the retry
 on DRT-1231 in place the next step is to route only the changed cells' nets.
+
+A rerun of the stage with both changes (E9c) found 10 bare ports, added them
+and 36 hold buffers, and sent 91 nets to the router. Its route went from 414
+to 323 markers in two iterations and then stopped on DRT-1231 at the same
+two scan flop pins as E9, although no changed cell stood beside them::
+
+    ECO cells changed: 46, with neighbours: 46
+    ECO nets routed again: 91
+    [ERROR DRT-1231] Pin u_lane1/u_count_update/e1_word\[118\]$_DFF_P_/SE does not have access point
+
+So the missing access points belong to R8's own wiring around those two
+flops, not to the ECO's cells. The run was stopped at the session's end,
+during its retry, and no ECO database exists yet.
+

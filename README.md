@@ -67,7 +67,10 @@ Open (in `signoff/pending` where sign-off names them):
 - The ECO route on the routed database. E9 sent 6,944 nets to the router for
   299 changed cells and held at 572 markers. The stage now routes only the
   changed cells' nets, and takes the delay cells at the ports as their
-  buffers, which removes 267 of the 277 port buffers that E9 added.
+  buffers, which removes 267 of the 277 port buffers that E9 added. Its
+  rerun routed 91 nets and stopped on DRT-1231 at the same two scan flop
+  pins, which no changed cell touched (record 2.18), and was cut off at the
+  session's end.
 - Static IR drop, measured by sign-off only on S3's grid (VSS 2.43%, VDD
   2.14%). Sign-off adds the specification's macro power to the macros'
   Liberty power, which is stricter than the specification and eases nothing;
