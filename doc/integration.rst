@@ -425,7 +425,7 @@ pin's driving cell into every arc. In the old database that cell added
 
 ASAP7 has one extraction rule set, so the two SPEF files are both the flow's
 own extraction of the final database, under the name of each corner, and are
-identical. The SDC files source the sign-off helper that provides
+identical. The SDC files source the sign-off procedure file that provides
 ``at_mean_arrival``, so a tool without it needs the reference pins written
 out, as the flow's ``6_final.sdc`` has them.
 

@@ -1833,7 +1833,7 @@ module tad_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   // Every task and function is inlined at each of its call sites by the
