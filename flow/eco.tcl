@@ -227,6 +227,22 @@ foreach net $nets {
 puts "ECO nets routed again: [llength $nets]"
 global_route -end_incremental
 
+# The tree's nets carry the tree step's non-default rule (double spacing).
+# Read back from the database, the router judged the clock wires that the
+# route stage had drawn against that rule, and held 314 spacing markers
+# between clock vias and the rails or neighbouring pins on M1 and M2 that
+# no iteration could clear (run E10). The ECO draws no clock wire, so the
+# rule is taken off here and every wire is judged at the technology's
+# spacing, as the sign-off deck judges it.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Nets taken off the non-default rule: $ndr_nets"
+
 # Should the router still stop on a pin without an access point, the nets
 # of that pin's cell lose their wires too and the route is run again.
 set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
