@@ -88,8 +88,8 @@ do-eco:
 
 # Metal fill, extraction, the final report and the GDS
 finish: eco
-	$(STAGE) finish eco "" $(RESULTS_DIR)/6_final.gds -- \
-	  $(ORFS) do-5_route do-5_route.sdc do-finish do-gds
+	$(STAGE) finish eco "flow/final_report.tcl" $(RESULTS_DIR)/6_final.gds -- \
+	  $(ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/final_report.tcl) do-5_route do-5_route.sdc do-finish do-gds
 
 # ============================================================================
 # Hand-off views
@@ -106,7 +106,7 @@ VIEWS_FROM := $(RESULTS_DIR)
 VIEWS_WORK := build/views
 
 VIEWS_RESULTS = $(VIEWS_WORK)/results/asap7/$(DESIGN)/base
-VIEWS_SCRIPTS = scripts/abstract_outline.tcl scripts/vt_mix.tcl
+VIEWS_SCRIPTS = scripts/abstract_outline.tcl scripts/vt_mix.tcl scripts/resolved_sdc.tcl
 
 ORFS_VIEWS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/config.mk \
@@ -139,6 +139,15 @@ define timing_view
 
 endef
 
+# Mode SDC with the budgets' reference pins written out, for chip tools that
+# lack the sign-off's SDC library
+define resolved_sdc
+	RESOLVED_SDC_IN=$(abspath $(2)) RESOLVED_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_slow.spef) \
+	  RESOLVED_SDC_OUT=$(abspath $(HANDOFF)/$(DESIGN)_$(1)_resolved.sdc) \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(abspath scripts/resolved_sdc.tcl)
+
+endef
+
 .PHONY: do-views
 do-views:
 	rm -rf $(HANDOFF) $(VIEWS_WORK)
@@ -154,6 +163,8 @@ do-views:
 	$(call timing_view,func,fast,$(DESIGN))
 	$(call timing_view,shift,slow,$(DESIGN)_shift)
 	$(call timing_view,shift,fast,$(DESIGN)_shift)
+	$(call resolved_sdc,func,flow/narok_tad.sdc)
+	$(call resolved_sdc,shift,flow/narok_tad_shift.sdc)
 	VT_ODB=$(VIEWS_FROM)/6_final.odb VT_REPORT=$(HANDOFF)/vt_mix.rpt $(OPENROAD) -exit scripts/vt_mix.tcl
 	OUTLINE_ODB=$(VIEWS_FROM)/6_final.odb OUTLINE_LEF_IN=$(VIEWS_RESULTS)/$(DESIGN).lef \
 	  OUTLINE_LEF_OUT=$(HANDOFF)/$(DESIGN).lef $(OPENROAD) -exit scripts/abstract_outline.tcl
