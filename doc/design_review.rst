@@ -110,11 +110,13 @@ those of the flow.
 |     | chip integration a block over the        |          | stand on the die's notch edges;    | views read-back          |
 |     | parser's notch.                          |          | the LEF carries the L as OVERLAP.  |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| F3  | The ECO route stopped on DRT-1231 at an  | high     | ECO cells keep a site clear on     | ECO stage of run E9      |
-|     | SE pin beside a new hold buffer, and its |          | each side and move alone; only the |                          |
-|     | fallback ended at 645 router markers,    |          | nets at a pin without access are   |                          |
-|     | 38 of them shorts, on the handed-off     |          | routed again; the stage fails on   |                          |
-|     | database.                                |          | any marker.                        |                          |
+| F3  | The ECO route stopped on DRT-1231 at an  | high     | ECO cells keep a site clear on     | ECO stage of runs E9,    |
+|     | SE pin beside a new hold buffer, and its |          | each side and move alone; only the | E10 and E11 (0 markers,  |
+|     | fallback ended at 645 router markers,    |          | changed cells' nets are routed     | Run Log 2.19)            |
+|     | 38 of them shorts, on the handed-off     |          | again, with the tree's double-     |                          |
+|     | database.                                |          | spacing rule taken off the clock   |                          |
+|     |                                          |          | nets; the stage fails on any       |                          |
+|     |                                          |          | marker.                            |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
 | F4  | The tree step added 2,117 hold buffers,  | medium   | Hold repair uses the HB delay      | ``hold_buffers.tcl`` on  |
 |     | 1,295 of them on descriptor inputs at    |          | cells; late long-leaf copies are   | the tree step of C8,     |

@@ -48,6 +48,8 @@ C8     Clock tree                      a46a53e     -3.72     -0.0040     +7.14  
 G8     Global route                    a46a53e     +0.48     0.0         not read    0         -      not read
 R8     Detailed route                  a46a53e     +1.95     0.0         +5.27       0         0      not read
 E9     ECO on R8 (failed)              263785e     not read  not read    not read    -         572    not read
+E10    ECO on R8, two iterations       055e5c5     +1.95     0.0         not read    -         323    not read
+E11    ECO and recovery on R8          7fcba93     +2.07     0.0         +10.05      -         0      not read
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -734,4 +736,59 @@ two scan flop pins as E9, although no changed cell stood beside them::
 So the missing access points belong to R8's own wiring around those two
 flops, not to the ECO's cells. The run was stopped at the session's end,
 during its retry, and no ECO database exists yet.
+
+2.19 E10 and E11, the ECO route's spacing markers and their cause
+-----------------------------------------------------------------
+
+E10 ran the ECO stage of commit 055e5c5 on R8 again in a scratch folder,
+with the router stopped after two iterations and its marker report written,
+to find what held the route of E9c. It repeated E9c exactly (10 port
+buffers, 36 hold buffers, 91 nets, 414 markers after the first iteration
+and 323 after the second). The report reads::
+
+    167  Metal Spacing  M2  clock net against VDD or VSS
+     91  Metal Spacing  M1  clock net against VDD or VSS
+     36  Metal Spacing  M2  clock net against a signal net
+     18  Metal Spacing  M1  clock net against a cell's own shape
+      6  Metal Spacing  M2  clock net against a clock net
+      3  cut spacing    V4, V5 on signal nets
+
+All 320 spacing markers involve a clock net, at the vias where the tree's
+wires reach their pins next to the rails; none lies at an ECO cell. The
+tree's nets carry the tree step's non-default rule (double spacing). Read
+back from the database, the routed clock wires were judged against that
+rule, which the route stage had not done when it drew them, and the router
+cannot move a via off a pin. The same class made up 232 of E9's 572 markers
+(against a rail) and 136 (on clock root nets), and 145 of S3's 645. The
+two DRT-1231 stops followed from rip-ups around these markers.
+
+The ECO stage now takes the rule off every net before its detailed route
+(94 nets), so that all wires are judged at the technology's spacing, as
+the sign-off deck judges them; the ECO draws no clock wire. E11 is that
+stage on R8, run by ``make signoff``::
+
+    Nets taken off the non-default rule: 94
+    [INFO DRT-0199]   Number of violations = 89.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO route markers: 0
+
+The route took 16 min 48 s at 8 threads, with no DRT-1231 stop. Extracted
+again, the ECO database read +1.96 ps of setup at SS and +10.05 ps of hold
+at FF. Threshold recovery then moved 6,339 of 7,562 candidate cells to RVT,
+which left setup at +2.07 ps and hold at +10.05 ps, and the stage placed
+174,769 fillers. The stage took 34 min in all.
+
+The final report then stopped once, after writing the final database::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The flow's report deletes every obstruction before it writes the DEF, and
+the L die keeps the area outside the polygon as 30 system-reserved
+obstructions, beside the project's 7 over the notch. A hook ahead of the
+report (``flow/final_report.tcl``) now passes the system-reserved ones by;
+a session on the filled database deleted the 7 and left the 30.
 
