@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 OPENROAD := openroad -no_splash -no_init -threads 8
 
-.PHONY: all synth outline floorplan place cts grt route eco finish views signoff ci final-picture drop-map \
+.PHONY: all synth outline floorplan place cts grt route eco recover finish views signoff ci final-picture drop-map \
         check-floorplan vt-mix picture layout-picture early loop-slack reset-x \
         reset-x-final scan-shift clock-tree power-sources clean
 
@@ -73,10 +73,10 @@ route: grt
 	$(STAGE) route grt "" $(RESULTS_DIR)/5_2_route.odb -- \
 	  $(ORFS) do-5_2_route
 
-# Port buffers and timing ECO, then threshold recovery and fillers, on the
-# routed database. Each database is extracted in a session of its own.
+# Port buffers and timing ECO on the routed database, which is extracted
+# before and after in sessions of their own
 eco: route
-	$(STAGE) eco route "flow/extract.tcl flow/eco.tcl flow/recover.tcl" $(RESULTS_DIR)/5_3_fillcell.odb -- \
+	$(STAGE) eco route "flow/extract.tcl flow/eco.tcl" $(RESULTS_DIR)/5_2_eco.spef -- \
 	  $(MAKE) --no-print-directory do-eco
 
 .PHONY: do-eco
@@ -84,11 +84,16 @@ do-eco:
 	EXTRACT_STAGE=5_2_route $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
 	EXTRACT_STAGE=5_2_eco $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/recover.tcl)
+
+# Threshold recovery, the setup margin and fillers, by flavour swaps that
+# keep every wire
+recover: eco
+	$(STAGE) recover eco "flow/recover.tcl" $(RESULTS_DIR)/5_3_fillcell.odb -- \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/recover.tcl)
 
 # Metal fill, extraction, the final report and the GDS
-finish: eco
-	$(STAGE) finish eco "flow/final_report.tcl" $(RESULTS_DIR)/6_final.gds -- \
+finish: recover
+	$(STAGE) finish recover "flow/final_report.tcl" $(RESULTS_DIR)/6_final.gds -- \
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/final_report.tcl) do-5_route do-5_route.sdc do-finish do-gds
 
 # ============================================================================

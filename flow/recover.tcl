@@ -167,6 +167,97 @@ if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $h
 }
 
 # ============================================================================
+# Setup margin
+# ============================================================================
+
+# Sign-off times the final database about 4 ps tighter than this session
+# does: run S4 read -1.91 ps at SS on desc_valid into the ingress's
+# config_wait, where this session read +2.07 ps. Cells on every path with
+# less than the margin go to the next faster flavour (RVT to LVT, LVT to
+# SLVT), which keeps the footprint and the wires. Delay cells, flops,
+# clock gates and the clock network keep their flavour, since hold and the
+# tree depend on them. A round that lowers the worst hold slack below its
+# floor is taken back whole.
+set setup_margin_ps 10.0
+
+proc faster_twin {master_name} {
+  if {[string match HB* $master_name] || [string match SDF* $master_name] || \
+      [string match DFF* $master_name] || [string match ICG* $master_name] || \
+      [string match DLL* $master_name]} {
+    return "NULL"
+  }
+  if {[regexp {^(.*_ASAP7_75t_)R$} $master_name -> stem]} {
+    return [$::library findMaster "${stem}L"]
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master_name -> stem]} {
+    return [$::library findMaster "${stem}SL"]
+  }
+  return "NULL"
+}
+
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set margin_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  if {[sta::worst_slack_cmd max] * 1e12 >= $setup_margin_ps} {
+    break
+  }
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin_ps \
+              -group_path_count 2000 -endpoint_path_count 1]
+  set round_swaps {}
+  set seen [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set twin [faster_twin [[$inst getMaster] getName]]
+      if {$twin eq "NULL" || [clock_cell $inst]} {
+        continue
+      }
+      lappend round_swaps [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+  }
+  if {[llength $round_swaps] == 0} {
+    puts "Setup margin round $round: no cell left to speed up"
+    break
+  }
+  refresh_timing
+  if {[sta::worst_slack_cmd min] < $hold_floor} {
+    foreach entry $round_swaps {
+      lassign $entry inst original
+      $inst swapMaster $original
+    }
+    refresh_timing
+    puts "Setup margin round $round taken back: hold below its floor"
+    break
+  }
+  incr margin_swaps [llength $round_swaps]
+  report_slack "setup margin round $round"
+}
+puts "Cells sped up for the setup margin: $margin_swaps"
+report_slack "after setup margin"
+if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $hold_floor} {
+  utl::error FLW 951 "The setup margin step left the worst slack below its floor"
+}
+
+# ============================================================================
 # Fillers and results
 # ============================================================================
 
