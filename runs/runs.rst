@@ -50,6 +50,7 @@ R8     Detailed route                  a46a53e     +1.95     0.0         +5.27  
 E9     ECO on R8 (failed)              263785e     not read  not read    not read    -         572    not read
 E10    ECO on R8, two iterations       055e5c5     +1.95     0.0         not read    -         323    not read
 E11    ECO and recovery on R8          7fcba93     +2.07     0.0         +10.05      -         0      not read
+S4     Whole sign-off of E11           558c109     -1.91     -0.0037     +7.70       -         0      6,285
 =====  ==============================  ==========  ========  ==========  ==========  ========  =====  ==========
 
 P1 was timed again by a separate STA session on its database, since the flow's
@@ -791,4 +792,51 @@ the L die keeps the area outside the polygon as 30 system-reserved
 obstructions, beside the project's 7 over the notch. A hook ahead of the
 report (``flow/final_report.tcl``) now passes the system-reserved ones by;
 a session on the filled database deleted the 7 and left the 30.
+
+2.20 S4, the first whole sign-off of the L, and the setup margin
+----------------------------------------------------------------
+
+S4 is ``make signoff`` on the database of E11 at commit 558c109 (fill,
+extraction, the final report, the GDS, the views, sign-off and the own
+checks). Sign-off read SIGNOFF FAIL on two checks::
+
+    FAIL  slack   setup/func/SS: -0.001907 ns (at least 0), desc_valid to
+                  u_ingress/config_wait[6]$_SDFFE_PP0N_/D; 5 of 15408 endpoints miss
+    FAIL  record  core_area_um2: 19166, recorded as 18562
+                  die_area_um2: 20407, recorded as 19782
+    SIGNOFF FAIL narok_tad (not signed off): 27 passed; failed: slack, record
+
+The record check compares with the figures of S3, whose die was the
+rectangle, and passes once a run of the L is recorded. Every other check
+passed, static IR drop on the new grid among them::
+
+    drop/VSS  1.8206 % (at most 2), 12.7 mV at clkbuf_macro_15 (132.678, 33.48)
+    drop/VDD  1.5443 % (at most 2), 10.8 mV at clkbuf_0_u_lane2/clock_u (133.218, 19.17)
+
+The worst drop now stands at clock buffers beside the state macros, which
+the placement estimate of record 2.17 (1.13% and 0.86%) could not hold, as
+it had no tree. Hold read +7.70 ps at FF and +28.8 ps at SS, the router
+markers and DRC 0, routing, LVS and the grid clean, the clock slew 53.6 ps
+at TT, and power 102.9 mW at the bench's workload (79.7 mW of it in the
+macros). The own checks all passed: floorplan and scan targets on the
+final database, the clock tree (registers 342.0 to 428.5 ps at SS, skew
+86.4 ps), the Vt mix (SLVT 0.69%, RVT 96.27%), the four-state reset
+simulation of the RTL and of the final netlist, and the scan shift through
+all 16 chains.
+
+The failing path runs from desc_valid through the delay cell that the
+tree step put at the port (169 ps) and four LVT gates into the ingress's
+configuration wait counter. The flow's own session read +2.07 ps on the
+same database, so sign-off timed it 3.98 ps tighter. The recovery stage now
+ends with a setup margin: cells on every path below 10 ps go to the next
+faster flavour, with delay cells, flops, clock gates and the clock network
+left as they are, since hold and the tree depend on them. On E11's
+database one round sped up 33 cells::
+
+    after recovery         setup     2.07 ps  tns      0.00 ps  hold    10.05 ps
+    setup margin round 1   setup    11.14 ps  tns      0.00 ps  hold    10.05 ps
+    Cells sped up for the setup margin: 33
+
+Recovery is now the stage ``recover`` after ``eco``, so that a change to it
+no longer routes the ECO again.
 
