@@ -8,79 +8,92 @@ entropy sum of the current window in nine SRAM macros, and returns a verdict
 with one alarm bit per lane for every descriptor. It is one flat block on
 ASAP7, targeted at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
-![Routed narok_tad: the die L with the parser's notch in the upper right, the nine macros in dark grey, lane 0 blue, lane 1 green, lane 2 red, ingress and hash orange, register block purple](doc/figures/narok_tad_routed.png)
+![Routed narok_tad: the die L with the parser's notch in the upper right, the nine macros in dark grey, lane 0 blue, lane 1 green, lane 2 red, ingress and hash orange, register block purple, clock tree brown](doc/figures/narok_tad_routed.png)
 
-The picture is the detailed route R8 of the present design (flow commit
-a46a53e), cells coloured by block. The die is the L itself, 174.96 x 116.64 um
-in its box.
+The picture is the final database of run S5 (flow commit 4b6b21f), cells
+coloured by block. The die is the L itself, 174.96 x 116.64 um in its box.
 
 ## Status
 
-The design is **not signed off**. The RTL was reopened by a review of the
-routed design (doc/design_review.rst, F1 to F4): `SEGMENTS` is now 128, the
-die is the L polygon with a 3:2 box, the grid over the macros is denser, the
-ECO stage fails on any router marker, and hold repair uses the HB delay cells.
-The present design has been taken through detailed routing (run R8) with no
-router violation, +1.95 ps of setup at SS and +5.27 ps of hold at FF on
-extracted parasitics. Its ECO stage (E9) did not converge and wrote no
-database, so no whole sign-off of the present design has run; the last one,
-S3, is of the previous outline at `SEGMENTS` = 64 (flow commit cdfadd8). The
-runs are recorded in [runs/runs.rst](runs/runs.rst), records 2.17 and 2.18.
+The design is **signed off**: `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone (run S5) read `SIGNOFF PASS narok_tad: 28 passed`, and every
+own check passed on the same database. The clean clone's build folder began
+empty. Its stages through detailed routing ran at commit 648a71e, and the
+ECO, recovery, finish, views, sign-off and own checks at commit 4b6b21f,
+whose inputs to the earlier stages are the same (each stage is keyed by the
+content of its inputs). Release 1.0 is cut from that database (section
+"Release 1.0"). The runs are recorded in [runs/runs.rst](runs/runs.rst),
+records 2.19 to 2.21.
 
-The targets are given against the present design where it has been measured,
-and against S3 otherwise.
+The following table gives the targets against run S5, and against S3, the
+last sign-off of the previous outline at `SEGMENTS` = 64 (flow commit
+cdfadd8).
 
-| Target | Specification | Present design (runs P8 to R8) | S3, previous outline |
+| Target | Specification | S5, release database | S3, previous outline |
 |---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | +1.95 ps, R8 extracted (before ECO and recovery) | +8.63 ps |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +5.27 ps, R8 extracted | +9.07 ps, both modes |
-| Standard cells | about 49,000 (estimate) | 39,276 synthesised at `SEGMENTS` = 128, the corrected planned size | 38,706 at 64 |
+| core_clk setup at SS | 889 ps, slack >= 0 | +11.14 ps (func), +7.34 ns (shift) | +8.63 ps |
+| Setup at FF | slack >= 0 | +237.5 ps (func), +7.68 ns (shift) | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.70 ps, both modes | +9.07 ps, both modes |
+| Standard cells | about 49,000 (estimate) | 39,276 synthesised at `SEGMENTS` = 128, the corrected planned size; 40,929 placed logic cells | 38,706 at 64 |
 | Macros | nine | nine | nine |
 | Outline | L, 3:2 box, notch 40% x 50% upper right | die L, box 174.96 x 116.64 um, notch 69.984 x 58.32 um | rectangle 171.18 x 115.56 um |
 | Die box | <= 20,500 um2 | 20,407.3 um2 | 19,781.6 um2 |
-| Utilisation, synthesised netlist | 52% | 51.66% (55.02% placed with the scan surcharge) | 51.99% |
-| Signal layers | M1 to M7 | M2 to M7, no global-route overflow (G8) | same |
-| Router markers | none | 0 after R8; E9 held at 572 and failed | 645 after E8 |
-| Hold cells at the tree step | (review F4) | 880, HB4xp67 (C8) | 2,117 BUFx2 (C7) |
-| Clock slew at TT | 60 ps (sign-off) | not measured | 50.7 ps |
-| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 at 128 (bench) | 1.000 |
+| Utilisation, synthesised netlist | 52% | 51.66% of the core L | 51.99% |
+| Signal layers | M1 to M7 | M2 to M7, no global-route overflow | same |
+| Router markers | none | 0 after the route and 0 after the ECO route | 645 after the ECO |
+| Hold cells at the tree step | (review F4) | 880 HB4xp67 | 2,117 BUFx2 |
+| Clock slew at TT | 60 ps (sign-off) | 53.6 ps | 50.7 ps |
+| Register skew and insertion at SS | own limits 111 ps and 500 ps | 86.4 ps, 342.0 to 428.5 ps | 83.5 ps, 432.4 ps |
+| Static IR drop | <= 2% per rail | VSS 1.82% (12.7 mV), VDD 1.54% (10.8 mV) | VSS 2.43%, VDD 2.14% |
+| Vt mix | SLVT <= 32%, RVT >= 35% | SLVT 0.74%, LVT 3.02%, RVT 96.24% | SLVT 0.72%, RVT 96.57% |
+| DRC, LVS, routing rules | clean | pass | pass |
+| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (bench) | 1.000 |
 | Latency, input to verdict register | <= 16 cycles | 14 (bench) | 14 |
-| Coverage | 90% lines and branches | 98.19% lines, 95.98% branches at 128 | 99.4%, 98.0% |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 at 128 | 29 of 30, 20 of 20 |
-| Static IR drop | <= 2% per rail | estimate on placement P8a: VSS 1.13%, VDD 0.86% (not sign-off) | VSS 2.43%, VDD 2.14% |
-| Vt mix, signed-off database | SLVT <= 32%, RVT >= 35% | not measured (no final database) | SLVT 0.72%, RVT 96.57% |
-| DRC, LVS, routing rules | clean | not run | pass |
-| Scan shift, every chain | passes | 16 chains stitched (P8), not simulated on a final netlist | passes |
-| Four-state reset simulation | no control output unknown | passes on the RTL at 128 | passes |
-| Sign-off | SIGNOFF PASS | not run | OPEN on IR drop |
+| Coverage | 90% lines and branches | 98.19% lines, 95.98% branches | 99.4%, 98.0% |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Scan shift, every chain | passes | passes, 16 chains | passes |
+| Four-state reset simulation | no control output unknown | passes on the RTL and the final netlist | passes |
+| Power at the bench's workload | (reported) | 102.9 mW, 79.7 mW of it in the macros, 1.17 mW leakage at TT | not compared |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | OPEN on IR drop |
 
-Closed: specification, interface and review documents, reference model, RTL
-at `SEGMENTS` = 128 with the power-up and bridge reset runs, constraints for
-both modes, the L die and its outline sizing, the floorplan and scan target
-check on the new outline, the denser grid, placement, the clock tree with
-delay cells for hold, global and detailed routing, the hand-off view scripts
-with the L abstract and their read-back, and CI (`make ci` passed on a clean
-clone of commit 3f66237 in about 24 minutes).
+The static drop maps of S3 (before the grid was redesigned) and of S5 are
+[doc/figures/ir_vss_s3.png](doc/figures/ir_vss_s3.png) and
+[doc/figures/ir_vss_s5.png](doc/figures/ir_vss_s5.png) for VSS, with the
+VDD maps beside them, on one colour scale (full red at 14 mV, 2% of 0.7 V).
 
-Open (in `signoff/pending` where sign-off names them):
+Closed: specification, interface and review documents (F1 to F4 fixed),
+reference model, RTL at `SEGMENTS` = 128 with the power-up and bridge reset
+runs, constraints for both modes, the L die and its outline sizing, the
+floorplan and scan target check, the grid and its IR drop, placement, the
+clock tree with delay cells for hold, global and detailed routing, the ECO
+route at zero markers, threshold recovery with its setup margin, sign-off,
+the hand-off views with their read-back, the integration notes, and CI
+(`make ci` passed on a clean clone of commit 872b72b in about 21 minutes).
 
-- The ECO route on the routed database. E9 sent 6,944 nets to the router for
-  299 changed cells and held at 572 markers. The stage now routes only the
-  changed cells' nets, and takes the delay cells at the ports as their
-  buffers, which removes 267 of the 277 port buffers that E9 added. Its
-  rerun routed 91 nets and stopped on DRT-1231 at the same two scan flop
-  pins, which no changed cell touched (record 2.18), and was cut off at the
-  session's end.
-- Static IR drop, measured by sign-off only on S3's grid (VSS 2.43%, VDD
-  2.14%). Sign-off adds the specification's macro power to the macros'
-  Liberty power, which is stricter than the specification and eases nothing;
-  the new grid's estimate is under 1.2% on both rails.
-- A whole `make signoff` of the present design from a clean checkout, with
-  the Vt mix, clock slew, scan shift and reset checks on its final database.
-- Register skew and insertion delay of the tree (S3: 83.5 ps and 432.4 ps at
-  SS). C8 spreads the register arrivals over 377.9 to 471.7 ps at SS; a
-  balanced trunk from the clock pin and clock gates among their registers
-  have not been tried.
+Open and not attempted:
+
+- Register skew and insertion delay pass the project's own limits, but the
+  tree was not rebuilt as the review of F4 proposed (a balanced trunk from the
+  clock pin, clock gates among their registers, port registers near the mean
+  arrival). The long-leaf copies stay 12 to 36 ps late at SS.
+- The setup margin of 10 ps in the recovery stage covers the 4 ps by which
+  sign-off timed S4 tighter than the flow's own session at one input port.
+  The cause of that difference was not traced.
+- Hold at FF is +7.70 ps. A top that times the block flat may read it 4 to 6
+  ps worse, as the integration notes say.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, cut from the database of run S5.
+
+| Item | Release 1.0 |
+|---|---|
+| Database | `6_final.odb` of run S5, `make signoff SIGNOFF_FLAGS=--record` from a clean clone, flow commit 4b6b21f |
+| Verdict | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels and faults not applicable; record written by the run), every own check passing |
+| Release commit | differs from 4b6b21f only in documents, run records, pictures and `runs/signoff.csv`, the figures that S5 recorded, so every stage of a clean clone keys as in S5 |
+| Release bars | `signoff run signoff/narok_tad.toml --release` on a clean clone of the release commit (run S6) |
+| Views | `make views` writes them from that database to `build/handoff/`: `6_final.gds`, `narok_tad.lef` (the L as OVERLAP), `6_final.v`, `narok_tad_slow.lib`, `narok_tad_fast.lib`, `narok_tad_shift_slow.lib`, `narok_tad_shift_fast.lib`, `narok_tad_slow.spef`, `narok_tad_fast.spef`, `narok_tad.sdc`, `narok_tad_shift.sdc`, `narok_tad_func_resolved.sdc`, `narok_tad_shift_resolved.sdc` and `vt_mix.rpt` |
+| Integration | [doc/integration.rst](doc/integration.rst), with the read-back of the views in [runs/readback.rst](runs/readback.rst) |
 
 ### RTL freeze
 
@@ -130,14 +143,16 @@ SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, the figures that
 sign-off's record check compares later runs with; the file is committed.
 
 The stages are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`
-(port buffers, timing ECO, threshold recovery and fillers on the routed
-database) and `finish` (fill, extraction, final report and GDS). A stage runs
-again only when the content of its inputs or of an earlier stage changes, so a
-new checkout reuses `build/`. `make views` writes the hand-off views to
+(port buffers and timing ECO on the routed database), `recover` (threshold
+recovery, the setup margin and fillers, by flavour swaps that keep every
+wire) and `finish` (fill, extraction, final report and GDS). A stage runs
+again only when the content of its inputs or of an earlier stage changes, so
+a new checkout reuses `build/`. `make views` writes the hand-off views to
 `build/handoff/`: GDS, the LEF abstract with the L as OVERLAP rectangles, the
 Liberty of each mode at SS and at FF (each written with only its corner
 loaded and without the SDC's driving cell), the final netlist, SPEF, the SDC
-of both modes and the Vt mix report. `make views-readback` reads them back
+of both modes, a plain copy of each mode's SDC with the port budgets'
+reference pins written out (`*_resolved.sdc`), and the Vt mix report. `make views-readback` reads them back
 into fresh sessions and times each Liberty view against the flat block.
 `make power-sources` writes the IR feed points
 (`signoff/narok_tad.sources.toml`) from the floorplan, `make drop-map` draws
