@@ -893,15 +893,19 @@ estimates.
 
 Timing is repaired at every stage on both corners, setup at SS and hold at FF
 with a 10 ps hold margin. After detailed routing, a scripted ECO stage works on
-the routed database in four sessions. The first extracts it. The second
+the routed database in three sessions. The first extracts it. The second
 (``flow/eco.tcl``) gives every signal port that meets logic directly a buffer
-of its own and repairs what timing is left. The cells that it adds, resizes or
-moves are placed again, and their nets and those of every cell within 2 um lose
-their wires and are routed again, while all other wires stay. The third
-extracts the result, and the fourth (``flow/recover.tcl``) recovers leakage
-(section 16) and places the fillers, before metal fill and the final report.
-Extraction never runs in a session that writes the database, because it drops
-the router's patches from the database in memory.
+of its own and repairs what timing is left. The cells that it adds or resizes
+are legalised alone with a site clear on each side, while every other cell
+stays locked, and only their nets lose their wires and are routed again. The
+tree's non-default rule is taken off the clock nets before that route, so that
+the router judges the clock wires already drawn at the technology's spacing.
+The stage fails, and writes no database, when the router leaves a marker. The
+third session extracts the result. A recovery stage (``flow/recover.tcl``)
+then recovers leakage and gives the setup margin (section 16), and places the
+fillers, before metal fill and the final report. Extraction never runs in a
+session that writes the database, because it drops the router's patches from
+the database in memory.
 
 
 15 Power grid and IR drop
@@ -940,7 +944,9 @@ With M7 at 10.8 um and M6 at 5.4 um (run S3) the drop reached 2.43% on VSS and
 2.14% on VDD, both at the state macros of the lower band, where a macro 8.36
 um wide had at most one M7 strap of each net above it and VSS has no M8 strap
 below y = 20 um. The present pitches were chosen from the estimates of run
-record 2.17.
+record 2.17. Sign-off of the release database (run S5) read 1.82% (12.7 mV)
+on VSS and 1.54% (10.8 mV) on VDD, both at clock buffers beside the state
+macros of the lower band.
 
 The M5 to M7 straps end at the die's notch. The top row under the notch would
 have its upper rail on the core's notch edge, where no M5 strap reaches it, so
@@ -957,7 +963,11 @@ and a recovery step on the routed database swaps LVT and SLVT cells back to
 RVT wherever every path through the cell keeps 25 ps of setup slack at SS.
 Cells of the clock network keep their threshold. A swap to RVT only slows a
 cell, so hold at FF cannot get worse, and the flavours share one footprint, so
-no wire changes. The signed-off database must have at most 32% of
+no wire changes. The same stage then gives setup a margin of 10 ps over the
+flow's own timing, because sign-off timed one input path of run S4 4 ps
+tighter: the logic cells of every path below the margin go to the next faster
+flavour, while delay cells, flops, clock gates and the clock network keep
+theirs. In run S5 it sped up 33 cells. The signed-off database must have at most 32% of
 its cells in SLVT and at least 35% in RVT, because of the leakage budget of
 eight engines on one line card. The mix is counted over placed logic cells,
 without fill, decap and tap cells, and is recorded at every stage.
