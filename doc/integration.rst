@@ -7,13 +7,13 @@ and the scrubbing ASIC carries eight of them. It is delivered as one hardened
 ASAP7 block, ``narok_tad``, with its nine SRAM macros inside. These notes give
 what chip integration needs to place, connect, clock, power and test it.
 
-Every figure from a run names that run. Figures marked *old database* come
-from the final database of run E8 and its sign-off run S3 (``SEGMENTS`` = 64,
-rectangular die). The views of section 11 were written and read back from a
-copy of that database whose die was set to its L (section 1.2, last column).
-All these figures are to be refreshed from the re-closed block, whose die is
-the L itself. The README
-states whether the delivered database is signed off.
+Every figure names the run that it comes from. The figures are those of run
+S5, the whole sign-off of commit 4b6b21f from a clean clone, and of the views
+that it wrote and read back from its final database, whose die is the L. S5
+gave SIGNOFF PASS and the project's own checks passed. The read-back of its
+Liberty views failed on the late clock-to-output of up to 11 outputs, which
+section 11.2 lists. The README states whether the delivered database is
+signed off.
 
 
 1 Outline
@@ -60,30 +60,50 @@ exactly 3:2.
 1.2 Figures
 -----------
 
-The figures are kept in this one table, which the other sections name by
-symbol. The first column of values is that of ``flow/outline.mk``, sized from
-the synthesis at RTL freeze for 52% utilisation, and it changes only with
-that file. The second is the old database, whose die was the rectangle of
-the box, with the core box held to 3:2 and its notch cut from the core box.
+The figures are kept in the following table, which the other sections name
+by symbol. The values are those of ``flow/outline.mk``, sized from the
+synthesis at RTL freeze for 52% utilisation, and they change only with that
+file. The final database of run S5 has exactly this die polygon and core L,
+as read from it with OpenROAD and as its floorplan check found.
 
-============================  ======  ==================  ===================  ====================
-Figure                        Symbol  Formula             ``flow/outline.mk``  Old database
-============================  ======  ==================  ===================  ====================
-Die box width                 W       1.5 H               174.960 um           171.180 um
-Die box height                H                           116.640 um           115.560 um
-Margin, die to core           m                           2.160 um             2.160 um
-Notch width                   Wn      0.4 W               69.984 um            68.904 um
-Notch height                  Hn      0.5 H               58.320 um            57.780 um
-Inside corner, die            -       (W - Wn, H - Hn)    (104.976, 58.320)    (102.276, 57.780)
-Inside corner, core           -       (W - Wn - m,        (102.816, 56.160)    (102.276, 57.780)
+============================  ======  ==================  ====================
+Figure                        Symbol  Formula             Value
+============================  ======  ==================  ====================
+Die box width                 W       1.5 H               174.960 um
+Die box height                H                           116.640 um
+Margin, die to core           m                           2.160 um
+Notch width                   Wn      0.4 W               69.984 um
+Notch height                  Hn      0.5 H               58.320 um
+Inside corner, die                    (W - Wn, H - Hn)    (104.976, 58.320)
+Inside corner, core                   (W - Wn - m,        (102.816, 56.160)
                                       H - Hn - m)
-Die area of the L             A_die   1.2 H^2             16,325.9 um2         15,800.3 um2
-Core area of the L            A_core  A_L                 15,084.8 um2         14,849.2 um2
-Utilisation at synthesis              cells / A_core      51.66%               51.99%
-============================  ======  ==================  ===================  ====================
+Die box area                          W H                 20,407.3 um2
+Die area of the L             A_die   1.2 H^2             16,325.9 um2
+Core area of the L            A_core  A_L                 15,084.8 um2
+Utilisation at synthesis              cells / A_core      51.66%
+Utilisation in S5                     cells / A_core      58.08%
+============================  ======  ==================  ====================
 
-In the old database the box is 1.481 to 1, and its core's notch reaches the
-die's notch, so its notch pins stand at the die's inside corner.
+The utilisation of S5 counts 6,373.28 um2 of standard cells and 2,387.62 um2
+of macros, without fill and decap. Without the area that the scan flops add
+it is 54.68%.
+
+The corners of the S5 database, in um and in the order of section 1.1, are
+given in the following table.
+
+======  ====================  ====================
+Corner  Die                   Core
+======  ====================  ====================
+1       (0.000, 0.000)        (2.160, 2.160)
+2       (174.960, 0.000)      (172.800, 2.160)
+3       (174.960, 58.320)     (172.800, 56.160)
+4       (104.976, 58.320)     (102.816, 56.160)
+5       (104.976, 116.640)    (102.816, 114.480)
+6       (0.000, 116.640)      (2.160, 114.480)
+======  ====================  ====================
+
+The notch pins stand on the die's notch edges, 2.160 um outside the core's
+notch.
 
 1.3 Notch and abstract
 ----------------------
@@ -91,9 +111,9 @@ die's notch, so its notch pins stand at the die's inside corner.
 The notch is not part of the block. It holds the parser's flow-hash block,
 which drives the descriptor pins on the notch's two inner edges, and nothing
 of the block is drawn in it. The LEF abstract gives the bounding box as
-``SIZE W BY H`` and the L as two rectangles on the ``OVERLAP`` layer (LEF 5.8),
-(0, 0) to (W, H - Hn) and (0, H - Hn) to (W - Wn, H). Its obstructions on the
-other layers cover the same two rectangles.
+``SIZE 174.96 BY 116.64`` and the L as two rectangles on the ``OVERLAP`` layer
+(LEF 5.8), (0, 0) to (174.960, 58.320) and (0, 58.320) to (104.976, 116.640).
+Its obstructions on the other layers cover the same two rectangles.
 
 The ASAP7 technology LEF of the platform has its ``OVERLAP`` layer commented
 out. Read with that LEF, OpenROAD reports ODB-0176 and drops the outline,
@@ -115,46 +135,50 @@ lacks the layer still loads every other obstruction.
 -----------
 
 Every signal pin is a 0.024 x 0.084 um rectangle on its edge of the die,
-centred on a routing track, and pins on vertical edges use M4 and those on
+centred on a routing track. Pins on vertical edges use M4 and those on
 horizontal edges use M5. The pins of an edge are spread evenly along it in
 the order given in the following table, from its lower or left end, as the
-floorplan script places them. The LEF gives every position.
+floorplan script places them. The span is that of the pin centres in the S5
+database, and the LEF gives every position.
 
-==============  =====  ====  ==========================================================
-Edge            Layer  Pins  Ports, in order
-==============  =====  ====  ==========================================================
-Notch, lower    M5     128   ``desc_src_addr[0]`` to ``[127]``, from 1 um right of the
-                             inside corner to the core's right edge
-Notch, left     M4     176   ``desc_valid``, ``desc_ready``, ``desc_dst_addr[0:127]``,
-                             ``desc_dst_port[0:15]``, ``desc_src_port[0:15]``,
-                             ``desc_length[0:13]``, from 1 um above the inside corner
-Bottom, middle  M5     12    ``verdict_group[0:5]``, ``verdict_valid``, ``core_clk``,
-                             ``core_rst_n``, ``verdict_alarm[0:2]``, at 1.08 um pitch
-                             about the middle of the die
-Left            M4     118   ``scan_in`` and ``scan_out`` of chains 0 to 7,
-                             ``test_mode``, ``scan_en``, ``scan_in[15]``,
-                             ``scan_out[15]``, ``apb_clk``, ``apb_rst_n``,
-                             ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-                             ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
-                             ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``,
-                             ``irq``, then chains 8 to 14, over the core's height
-==============  =====  ====  ==========================================================
+==============  =====  ====  ===================  ==========================================
+Edge            Layer  Pins  Span of centres      Ports, in order
+==============  =====  ====  ===================  ==========================================
+Notch, lower    M5     128   x 106.236 to         ``desc_src_addr[0]`` to ``[127]``
+(y = 58.320)                 172.524
+Notch, left     M4     176   y 59.484 to          ``desc_valid``, ``desc_ready``,
+(x = 104.976)                114.300              ``desc_dst_addr[0:127]``,
+                                                  ``desc_dst_port[0:15]``,
+                                                  ``desc_src_port[0:15]``,
+                                                  ``desc_length[0:13]``
+Bottom, middle  M5     12    x 81.564 to          ``verdict_group[0:5]``, ``verdict_valid``,
+(y = 0)                      93.420               ``core_clk``, ``core_rst_n``,
+                                                  ``verdict_alarm[0:2]``
+Left            M4     118   y 2.652 to           ``scan_in`` and ``scan_out`` of chains 0
+(x = 0)                      114.012              to 7, ``test_mode``, ``scan_en``,
+                                                  ``scan_in[15]``, ``scan_out[15]``,
+                                                  ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
+                                                  ``apb_penable``, ``apb_pwrite``,
+                                                  ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
+                                                  ``apb_prdata[0:31]``, ``apb_pready``,
+                                                  ``apb_pslverr``, ``irq``, then chains 8
+                                                  to 14
+==============  =====  ====  ===================  ==========================================
 
-The top edge, the right edge and the outer edges of the notch carry no
-signal pin. The supply pins are given in section 6. The views' check of
-section 11 found all 434 signal pins on their edges and layers in the old
-database.
+The bottom pins stand at about 1.08 um pitch about the middle of the die, and
+the step alternates between 1.056 and 1.104 um because each pin is moved to
+the nearest M5 track. The top edge, the right edge and the outer edges of the
+notch carry no signal pin. The supply pins are given in section 6. In S5 the
+floorplan check found all 434 signal pins on their sides, and the read-back of
+section 11.2 found the LEF's 436 pins equal to the database's ports in
+direction, layer and shape.
 
 2.2 Port budgets
 ----------------
 
 The budgets of mode ``func`` are given in the following table. Each is the
-time allowed outside the block, and it counts from the mean arrival of the
-clock at the block's registers. The SDC expresses this with
-``at_mean_arrival``, which refers each delay to the clock pin of the register
-whose arrival is nearest that mean at every corner, so the chip sees the
-block's clock edge at its mean insertion delay (section 3). Every minimum
-delay is 0. The sign-off SDC drives every input with ``BUFx2_ASAP7_75t_R``.
+time allowed outside the block. Every minimum delay is 0, and the sign-off
+SDC drives every input with ``BUFx2_ASAP7_75t_R``.
 
 ======================================  =========  ============  ============  =====
 Ports                                   Clock      Input delay   Output delay  Load
@@ -168,6 +192,29 @@ Ports                                   Clock      Input delay   Output delay  L
 ``scan_in[15]``, ``scan_out[15]``       apb_clk    2 ns          2 ns          2 fF
 ``core_rst_n``, ``apb_rst_n``           own clock  see below
 ======================================  =========  ============  ============  =====
+
+A budget counts from the mean arrival of the clock at the block's registers,
+not from the clock pin. The SDC expresses this with ``at_mean_arrival``, which
+refers each delay to the clock pin of the register whose arrival is nearest
+that mean at every corner. An input delay of 400 ps therefore means that the
+data reaches the pin 400 ps after the clock edge reaches that register, and an
+output delay of 445 ps means that the steering stage needs the data 445 ps
+before the next such edge. The mean is the average over the block's registers
+of each register's arrival, midway between its early and late figure, with
+the macros left out. Sign-off measured it in run S5 as given in the following
+table, with the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin.
+
+==========  ========  ========  ========
+Clock       SS        TT        FF
+==========  ========  ========  ========
+core_clk    365.4 ps  259.6 ps  199.6 ps
+apb_clk     108.7 ps  76.9 ps   59.1 ps
+==========  ========  ========  ========
+
+Sign-off reports the same figures for mode ``shift``. The registers behind
+the ports lie close to that mean, 22.8 ps at most from it on ``core_clk`` at
+SS (354 registers, sign-off limit 44.45 ps) and 2.3 ps on ``apb_clk`` (80
+registers).
 
 The scan ports take a fifth of their clock's period in ``func``. In mode
 ``shift`` both clocks run at 10 ns and every port takes 2 ns outside. The raw
@@ -183,22 +230,24 @@ The Liberty views carry the block's port timing with nominal delays.
 ``write_timing_model`` leaves out the SDC's 5% timing derate, and it writes one
 clock-to-output table, which then serves early analysis as well as late. The
 read-back of section 11.2 measures how much more optimistic the view is than
-the block's own sign-off timing of mode ``func``. The largest amounts on the old
-database are given in the following table, with the port where each occurs.
+the block's own sign-off timing. The largest amounts in mode ``func`` of run
+S5 are given in the following table, with the port where each occurs. Mode
+``shift`` gave the same largest amounts at the same ports.
 
-============================  ========  ========  =====================================
-Optimism of the view          SS        FF        Port
-============================  ========  ========  =====================================
-Input setup margin            32.0 ps   16.0 ps   ``apb_paddr[3]``
-Input hold margin             25.9 ps   14.7 ps   ``desc_dst_addr[64]``, ``scan_in[1]``
-Clock-to-output, late         34.9 ps   23.5 ps   ``verdict_alarm[1]``
-Clock-to-output, early        83.2 ps   40.9 ps   ``desc_ready``
-============================  ========  ========  =====================================
+============================  ========  ========  ==========================================
+Optimism of the view          SS        FF        Port, SS and FF
+============================  ========  ========  ==========================================
+Input setup margin            30.7 ps   16.8 ps   ``apb_paddr[3]``, ``desc_valid``
+Input hold margin             26.8 ps   15.1 ps   ``desc_src_addr[72]``, ``scan_in[12]``
+Clock-to-output, late         35.0 ps   24.1 ps   ``verdict_alarm[1]``
+Clock-to-output, early        83.9 ps   41.5 ps   ``desc_ready``
+============================  ========  ========  ==========================================
 
 The chip must keep these margins at the block's ports, or time the ports
 flat with the block's netlist and SPEF. The early figure matters most for
-hold in the parser, because ``desc_ready`` has an early path 59 ps shorter
-than its late one, which the single table does not show.
+hold in the parser, because ``desc_ready`` has an early path 57.9 ps shorter
+than its late one at SS (581.7 ps against 639.6 ps, nominal), which the single
+table does not show.
 
 OpenSTA takes a block's internal clock latency out of its clock-to-output
 while its clocks are ideal, so the views must be timed with propagated clocks.
@@ -212,32 +261,52 @@ edge on M5. ``apb_clk`` runs at 100 MHz (10 ns), enters on the left edge on M4
 and is asynchronous to ``core_clk``. Both run at 10 ns in scan shift. The block
 has no generated clock and drives no clock out.
 
-The insertion delay from each clock pin to the block's registers is given in
-the following table for the old database. The Liberty figures are the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the views, with an
-ideal edge at the pin and nominal delays. The mean is the figure that the
-port budgets count from, measured by the read-back with an ideal edge at the
-pin and the sign-off derates.
+The insertion delay from each clock pin to the block's registers in mode
+``func`` is given in the following table. The Liberty figures are the rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the S5 views, with an
+ideal edge at the pin and nominal delays. The mean arrival is the figure that
+the port budgets count from, measured by the S5 read-back with an ideal edge
+at the pin and the sign-off derates.
 
-==========  ======  ====================  ====================  ============
-Clock       Corner  Liberty min, rise     Liberty max, rise     Mean arrival
-==========  ======  ====================  ====================  ============
-core_clk    SS      258.1 ps              357.5 ps              302.2 ps
-core_clk    FF      145.7 ps              210.0 ps              174.3 ps
-apb_clk     SS      71.5 ps               81.1 ps               76.1 ps
-apb_clk     FF      42.5 ps               49.8 ps               45.8 ps
-==========  ======  ====================  ====================  ============
+==========  ======  ============  ============  ============
+Clock       Corner  Liberty min   Liberty max   Mean arrival
+==========  ======  ============  ============  ============
+core_clk    SS      245.0 ps      347.6 ps      307.1 ps
+core_clk    FF      145.8 ps      204.1 ps      178.3 ps
+apb_clk     SS      73.1 ps       82.5 ps       77.8 ps
+apb_clk     FF      43.4 ps       50.5 ps       47.0 ps
+==========  ======  ============  ============  ============
 
-In mode ``shift`` the read-back measured a mean arrival on ``core_clk`` of
-308.8 ps at SS and 178.2 ps at FF.
+In mode ``shift`` the views give 265.1 to 330.3 ps on ``core_clk`` at SS and
+151.8 to 194.0 ps at FF, and the read-back measured a mean arrival of 311.0 ps
+at SS and 180.4 ps at FF. The ``apb_clk`` figures of ``shift`` equal those of
+``func``.
 
 The parser's and the steering stage's clocks must be balanced to the mean
-arrival at the block's registers, the pin's own arrival added, because the
-budgets of section 2.2 count from it. A driver on the clock pin adds its
-delay and slew to every figure. With the sign-off SDC's
-``BUFx2_ASAP7_75t_R`` on ``core_clk``, the clock-tree check on the old
-database measured 348.8, 383.6 and 432.4 ps (minimum, mean, maximum) at SS
-and 151.8, 171.0 and 200.4 ps at FF, with 83.5 ps of register skew at SS.
+arrival at the block's registers, with the pin's own arrival added, because
+the budgets of section 2.2 count from it. With an ideal edge at the
+``core_clk`` pin that is 307.1 ps at SS and 178.3 ps at FF. A driver on the
+clock pin adds its delay and slew to every figure. The sign-off SDC's
+``BUFx2_ASAP7_75t_R`` adds 58.3 ps at SS and 21.3 ps at FF on ``core_clk``
+(365.4 and 199.6 ps in section 2.2), and 30.9 and 12.1 ps on ``apb_clk``.
+
+The clock-tree check of S5 measured the arrivals at the clock pins of the
+block's registers with that driver in place, on the extracted parasitics. It
+takes the late arrival at SS and the early one at FF, as given in the
+following table.
+
+==========  ======  =========  ========  ========  ========  ========
+Clock       Corner  Registers  Minimum   Mean      Maximum   Skew
+==========  ======  =========  ========  ========  ========  ========
+core_clk    SS      6,959      342.0 ps  395.4 ps  428.5 ps  86.4 ps
+core_clk    FF      6,959      149.7 ps  176.5 ps  191.4 ps  41.7 ps
+apb_clk     SS      90         115.4 ps  118.1 ps  120.4 ps  5.0 ps
+apb_clk     FF      90         49.8 ps   51.5 ps   52.9 ps   3.1 ps
+==========  ======  =========  ========  ========  ========  ========
+
+The limits are 500 ps of insertion delay, 111 ps of skew on ``core_clk`` and
+100 ps on ``apb_clk``. The 18 macro clock pins lead the registers that drive
+their inputs by 27.5 to 47.3 ps, within their range of 20 to 60 ps.
 
 
 4 Resets
@@ -274,18 +343,22 @@ The block is full scan with 16 chains from ``scan_in[15:0]`` to
 ``scan_en`` and ``test_mode`` high and both reset pins held high. In function
 ``scan_en`` and ``test_mode`` must be low, and the SDC of mode ``func`` holds
 them there. The scan flops have only an inverted output, so a chain may invert
-its data. The chains of the old database, as the scan shift simulation found
-them, are given in the following table.
+its data. The chains of run S5 are given in the following table. The lengths
+are those of the floorplan check on the final database, and the scan shift
+simulation of the final netlist found the same lengths and the output
+polarity.
 
-=================  =========  ==================  ==================
-Chains             Clock      Length              Output
-=================  =========  ==================  ==================
-0 and 7            core_clk   464 flops each      true
-1 to 6, 8 to 14    core_clk   465 flops each      inverted
-15                 apb_clk    80 flops            true
-=================  =========  ==================  ==================
+===================================  =========  ==================  ==========
+Chains                               Clock      Length              Output
+===================================  =========  ==================  ==========
+0, 3, 6, 9, 12                       core_clk   463 flops each      inverted
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14     core_clk   464 flops each      true
+15                                   apb_clk    80 flops            true
+===================================  =========  ==================  ==========
 
-The synchroniser flops are in no chain, and the macros are not scanned.
+The chains hold all 7,035 scan flops. A full load takes 464 shift cycles,
+4.64 us at 100 MHz. The synchroniser flops are in no chain, and the macros
+are not scanned.
 
 
 6 Power
@@ -295,10 +368,13 @@ The synchroniser flops are in no chain, and the macros are not scanned.
 ---------------
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M7
-straps, which run vertically, 0.544 um wide, with a pitch of 10.8 um for each
-net and ``VSS`` 5.4 um to the left of ``VDD``. They run over the core's height
-in the upper arm and end below the notch elsewhere. The old database has 15
-``VDD`` and 16 ``VSS`` straps. Nothing of the block is drawn on M8 or M9.
+straps, which run vertically, 0.544 um wide, with a pitch of 5.4 um for each
+net and ``VSS`` 2.7 um to the left of ``VDD``. The first ``VSS`` strap is
+centred at x = 3.510 um and the first ``VDD`` strap at x = 6.210 um. The S5
+database has 31 ``VDD`` and 32 ``VSS`` straps. The 19 of each net left of the
+notch run over the core's height, from y = 2.151 to 114.489 um. The 12
+``VDD`` and 13 ``VSS`` straps right of the notch's left edge end at
+y = 58.248 um, below the notch. Nothing of the block is drawn on M8 or M9.
 
 6.2 Chip grid and IR drop
 -------------------------
@@ -306,43 +382,49 @@ in the upper arm and end below the notch elsewhere. The old database has 15
 The block's IR analysis assumes that the chip's M8 straps run horizontally
 across the block, one of each net every 20 um, ``VDD`` at 10 um above the die's
 lower edge and ``VSS`` half a pitch above it, with vias down to the M7 straps
-of the same net at every crossing. The chip must keep to that pitch or closer.
+of the same net at every crossing. On the S5 straps that gives 150 feed
+points for ``VDD`` and 121 for ``VSS``. The chip must keep to that pitch or
+closer.
 
 The limit is 2% of the supply on each rail, 14 mV at the 0.7 V of the typical
 corner. It is the block's share, counted from the M8 crossings down, and the
 drop in the chip's grid above M8 adds to it, so the chip's own share must be
 what is left of its budget. The requirements give 3 mW for each count macro
 and 2 mW for each state macro, 24 mW for the nine. Sign-off adds these figures
-to the 6.19 mW that each macro's Liberty already gives, so its analysis runs
-with 79.7 mW of macro power, which is stricter. The figures of run S3 are
-given in the following table.
+to the power that each macro's Liberty already gives, about 6.19 mW, so its
+analysis runs with 79.7 mW of macro power, which is stricter. The figures of run S5
+are given in the following table.
 
-=========================  ==================================
-Figure                     Run S3, old database
-=========================  ==================================
-Power, workload            103.3 mW, 1.17 mW of leakage
+=========================  =====================================================
+Figure                     Run S5
+=========================  =====================================================
+Power, workload            102.9 mW at TT, 1.17 mW of it leakage
 Macro power in the IR run  79.7 mW for the nine macros
-IR drop, ``VSS``           2.43% (17 mV), at a macro's pins
-IR drop, ``VDD``           2.14% (15 mV), at a macro's pins
-=========================  ==================================
+IR drop, ``VSS``           1.82% (12.7 mV), at ``clkbuf_macro_15``
+                           (132.678, 33.480)
+IR drop, ``VDD``           1.54% (10.8 mV), at ``clkbuf_0_u_lane2/clock_u``
+                           (133.218, 19.170)
+=========================  =====================================================
 
-Both drops exceed the limit, and they stay open items of the block.
+Both drops are within the limit. The analysis is static, with ideal supplies
+at the feed points. The worst drops stand at clock buffers between the two
+count macros of lane 2 in the lower band.
 
 
 7 Threshold voltage mix
 =======================
 
 The mix is counted over the placed standard cells, without fill, decap and
-tap cells and without the macros, and is given in the following table for
-the old database.
+tap cells and without the macros. The mix of the S5 database, from
+``vt_mix.rpt``, is given in the following table.
 
 =======  ======  ======  ===============
 Flavour  Cells   Share   Limit
 =======  ======  ======  ===============
-SLVT     302     0.72%   at most 32%
-LVT      1,132   2.71%
-RVT      40,350  96.57%  at least 35%
-Total    41,784
+SLVT     304     0.74%   at most 32%
+LVT      1,235   3.02%
+RVT      39,390  96.24%  at least 35%
+Total    40,929
 =======  ======  ======  ===============
 
 
@@ -353,10 +435,11 @@ The LEF obstructs M1 to M7 and the threshold implant layers over the whole
 L, so no cell or wire of the chip enters it. M8 and M9 stay free for the
 chip's power straps of section 6.2, and the requirements leave those layers to
 chip power alone. The notch holds no metal of the block, so the parser can
-use every layer there. No cell of the block stands in the margin m along the
-die's edges, so the chip's cells may abut the die, but the pins in that
-margin must be reached from outside on their own layer, M4 on vertical edges
-and M5 on horizontal ones.
+use every layer there. The floorplan check of S5 found no instance, row, pin,
+special wire or signal wire in the notch or its margin. No cell of the block
+stands in the margin m along the die's edges, so the chip's cells may abut the
+die, but the pins in that margin must be reached from outside on their own
+layer, M4 on vertical edges and M5 on horizontal ones.
 
 
 9 Macros
@@ -364,19 +447,36 @@ and M5 on horizontal ones.
 
 The block holds six ``fakeregfile_128x64`` and three ``fakeregfile_64x64`` of
 the ASAP7 platform, three for each lane, with a halo of 2 um, inside the
-block's obstructions. The platform ships no layout for them, so the block's
-GDS holds each as an empty cell of its name, to be replaced by the memory's
-own GDS when the chip is streamed. A chip flow that flattens the block needs
-the platform's views of both macros, and finds each as ``u_macro`` inside
-``u_count_mem_lo``, ``u_count_mem_hi`` or ``u_state_mem`` of ``u_lane0`` to
-``u_lane2``.
+block's obstructions. Their places in the S5 database are given in the
+following table, as the lower left corner in um.
+
+====================================  ======================  ======  ==================
+Instance                              Macro                   Orient  Lower left
+====================================  ======================  ======  ==================
+``u_lane0/u_count_mem_lo/u_macro``    ``fakeregfile_128x64``  MY      (31.914, 79.920)
+``u_lane0/u_count_mem_hi/u_macro``    ``fakeregfile_128x64``  R0      (52.326, 79.920)
+``u_lane0/u_state_mem/u_macro``       ``fakeregfile_64x64``   MY      (64.692, 86.400)
+``u_lane1/u_count_mem_lo/u_macro``    ``fakeregfile_128x64``  MY      (24.246, 2.160)
+``u_lane1/u_count_mem_hi/u_macro``    ``fakeregfile_128x64``  R0      (44.658, 2.160)
+``u_lane1/u_state_mem/u_macro``       ``fakeregfile_64x64``   MY      (57.024, 2.160)
+``u_lane2/u_count_mem_lo/u_macro``    ``fakeregfile_128x64``  MY      (121.932, 2.160)
+``u_lane2/u_count_mem_hi/u_macro``    ``fakeregfile_128x64``  R0      (142.344, 2.160)
+``u_lane2/u_state_mem/u_macro``       ``fakeregfile_64x64``   R0      (109.566, 2.160)
+====================================  ======================  ======  ==================
+
+The platform ships no layout for them, so the block's GDS holds each as an
+empty cell of its name, to be replaced by the memory's own GDS when the chip
+is streamed. A chip flow that flattens the block needs the platform's views of
+both macros.
 
 
 10 Estimates
 ============
 
 The macros' Liberty is typical only, and the platform gives them no layout.
-The figures that rest on them are therefore estimates, as listed below.
+The figures that rest on them are therefore estimates, as listed below. This
+still holds for run S5, whose sign-off reports the macros' power and the IR
+drop as estimates and treats both macros as black boxes in DRC and LVS.
 
 - Setup and hold at the macros' pins at SS and FF, which use the typical view
   with a 10% derate in place of a view at each corner.
@@ -384,8 +484,9 @@ The figures that rest on them are therefore estimates, as listed below.
   the macros' power from that view and the sign-off adder.
 - DRC and LVS near the macros, whose cells are empty in the GDS.
 
-The port timing of the Liberty views, the insertion delays and the port
-budgets do not pass through a macro, so they are not estimates.
+The port timing of the Liberty views, the port budgets and the insertion
+delays do not pass through a macro, and the mean arrival leaves the macros'
+clock pins out, so these figures are not estimates.
 
 
 11 Delivered views
@@ -398,36 +499,89 @@ budgets do not pass through a macro, so they are not estimates.
 database that sign-off judges, and nothing is rebuilt after it. They are
 listed in the following table.
 
-===============================  ==================================================
-File                             Content
-===============================  ==================================================
-``6_final.gds``                  Layout of the block, macros as empty cells
-``narok_tad.lef``                Abstract with the L outline of section 1.3, pins,
-                                 obstructions and the M7 supply pins
-``narok_tad_slow.lib``,          Timing views of mode ``func`` at SS and FF
+==================================  ==================================================
+File                                Content
+==================================  ==================================================
+``6_final.gds``                     Layout of the block, macros as empty cells
+``narok_tad.lef``                   Abstract with the L outline of section 1.3, pins,
+                                    obstructions and the M7 supply pins
+``narok_tad_slow.lib``,             Timing views of mode ``func`` at SS and FF
 ``narok_tad_fast.lib``
-``narok_tad_shift_slow.lib``,    Timing views of mode ``shift`` at SS and FF
+``narok_tad_shift_slow.lib``,       Timing views of mode ``shift`` at SS and FF
 ``narok_tad_shift_fast.lib``
-``6_final.v``                    Final netlist, with scan
-``narok_tad_slow.spef``,         Parasitics of the final layout
+``6_final.v``                       Final netlist, with scan
+``narok_tad_slow.spef``,            Parasitics of the final layout
 ``narok_tad_fast.spef``
-``narok_tad.sdc``,               Constraints of the modes ``func`` and ``shift``
-``narok_tad_shift.sdc``
-``vt_mix.rpt``                   Threshold mix, with its counting rule and limits
-===============================  ==================================================
+``narok_tad.sdc``,                  Constraints of the modes ``func`` and ``shift``,
+``narok_tad_shift.sdc``             which source the sign-off's SDC library
+``narok_tad_func_resolved.sdc``,    The same constraints as plain SDC from
+``narok_tad_shift_resolved.sdc``    ``write_sdc``, with each budget's reference pin
+                                    written out
+``vt_mix.rpt``                      Threshold mix, with its counting rule and limits
+==================================  ==================================================
 
 Each timing view is written by the flow's abstract step in a session of its
 own, with only its corner loaded, because with both loaded the fast view gets
 the slow corner's clock-to-output. It is written from a copy of its mode's SDC
 without ``set_driving_cell``, because ``write_timing_model`` counts the clock
-pin's driving cell into every arc. In the old database that cell added
-54.3 ps to the maximum ``core_clk`` insertion delay at SS.
+pin's driving cell into every arc. In S5 that cell adds 58.3 ps to the mean
+``core_clk`` arrival at SS (section 3).
 
 ASAP7 has one extraction rule set, so the two SPEF files are both the flow's
 own extraction of the final database, under the name of each corner, and are
-identical. The SDC files source the sign-off procedure file that provides
-``at_mean_arrival``, so a tool without it needs the reference pins written
-out, as the flow's ``6_final.sdc`` has them.
+identical.
+
+``narok_tad.sdc`` and ``narok_tad_shift.sdc`` source the sign-off's SDC
+library, which provides ``at_mean_arrival``. For a tool that lacks that
+library the resolved files hold the same constraints with the choice already
+made. Each is written by ``write_sdc`` in an OpenROAD session that reads the
+final database, the slow SPEF and the mode's SDC with the tree built. Every
+value is a number, and each port budget names its reference pin, as given in
+the following table for S5.
+
+==========  =========  =================================================
+Mode        Clock      Reference pin of the port budgets
+==========  =========  =================================================
+``func``    core_clk   ``u_ingress/slot_dst_addr[62]$_DFF_P_/CLK``
+``shift``   core_clk   ``u_core_regs/core_active$_DFF_P_/CLK``
+both        apb_clk    ``u_apb_slave/request_write_data[9]$_DFFE_PP_/CLK``
+==========  =========  =================================================
+
+The resolved files keep the clocks, uncertainties, derates, case analysis,
+driving cells, loads and exceptions of their mode. The session fails when a
+file still names the library's procedures or holds no budget with a
+reference pin. The read-back of section 11.2 does not time them.
+
+The ``core_clk`` register of the resolved files is not the one that sign-off
+chose. Sign-off referred the ``core_clk`` budgets of both modes to
+``u_lane1/u_clear_queue/entry_mask[1][11]$_SDFFCE_PN0P_/CLK``. The arrivals
+at the three registers were measured on the S5 database in an OpenROAD
+session with both corners, both SPEF files and the mode SDC, midway between
+early and late, as given in the following table.
+
+============================================  ========  ========
+Reference register of ``core_clk``            SS        FF
+============================================  ========  ========
+Mean over the registers, mode ``func``        365.4 ps  199.6 ps
+``u_lane1/u_clear_queue/entry_mask[1][11]``   365.4 ps  199.3 ps
+(sign-off, both modes)
+``u_ingress/slot_dst_addr[62]``               365.3 ps  198.2 ps
+(resolved, ``func``)
+``u_core_regs/core_active``                   370.3 ps  202.4 ps
+(resolved, ``shift``)
+============================================  ========  ========
+
+With the resolved ``func`` file the budgets therefore count from an edge
+0.1 ps earlier at SS and 1.1 ps earlier at FF than in sign-off. Sign-off's
+register is within 0.3 ps of the mean at both corners and the writer's is
+1.4 ps off at FF, so the writer's session did not see the FF arrivals that
+were measured here. The cause was not traced. With the resolved ``shift``
+file the budgets count from an edge 4.9 ps later at SS and 3.1 ps later at
+FF. With the ``shift`` SDC read, the mean covers only 1,912 of the 6,959
+registers and comes to 370.3 ps at SS, where sign-off gives 365.4 ps for
+that mode, and the writer's register stands at that mean. A chip that
+times with a resolved file sees its budgets moved by these amounts, and can
+name sign-off's register as the reference pin instead.
 
 The LEF is the flow's ``write_abstract_lef`` output with three changes made by
 ``scripts/abstract_outline.tcl`` from the database's die polygon. With a
@@ -448,26 +602,65 @@ there, and its instances and ports are compared with the database. Each
 Liberty view is read into OpenSTA in a wrapper and timed against the flat
 block at its corner, with the SDC copy that it was written from. Setup and
 hold margins and the late clock-to-output must agree with the block's nominal
-figures within 2 ps. The outcome on the old database is given in the
+figures within 2 ps. The outcome on the views of S5 is given in the
 following table.
 
 ============================  =======================================================
-Check                         Outcome on the old database
+Check                         Outcome on the views of S5
 ============================  =======================================================
 LEF and netlist               Pass. 436 pins match the ports, the L loads as two
-                              ``OVERLAP`` rectangles of 15,800.3 um2, obstructions
-                              stand on M1 to M7 and the implant layers only, and
-                              41,793 instances with 9 macros link
-``func`` at SS and FF         Fail. Setup and hold agree within 0.001 ps on 364
-                              figures each. The late clock-to-output of 5 outputs
-                              at SS and 10 at FF is 2.1 to 7.8 ps short
-``shift`` at SS and FF        Fail, on 4 and 5 late clock-to-output figures, for the
-                              same reason
+                              ``OVERLAP`` rectangles of 16,325.9 um2, equal to the
+                              die polygon, obstructions stand on M1 to M7 and the
+                              six implant layers only, and 40,938 instances with
+                              9 macros and 434 ports link
+``func`` at SS                Fail. Setup and hold agree within 0.001 ps on 364
+                              figures each. 10 of 62 late clock-to-output figures
+                              are 2.0 to 6.1 ps short
+``func`` at FF                Fail. Setup and hold agree within 0.002 ps on 364
+                              figures each. 11 of 62 late clock-to-output figures
+                              are 2.0 to 8.7 ps short
+``shift`` at SS and FF        Fail. Setup and hold agree within 0.001 ps on 353
+                              figures each. 6 of 52 late clock-to-output figures
+                              are 2.4 to 6.1 ps short at SS and 2.6 to 8.7 ps at FF
 ============================  =======================================================
 
-The short figures belong to ``verdict_alarm`` and some ``scan_out`` pins,
-whose port buffers drive a long wire inside the block, 11.5 fF to the pin of
-``verdict_alarm[1]``. The view's table over load does not follow that wire's
-delay, so it is optimistic by up to 7.8 ps, which the late row of section 2.3
-includes. The check stays at 2 ps and fails on these ports until their port
-buffers are placed at the pins.
+Not every port was compared. The block has no timed path from
+``apb_paddr[1:0]``, which the netlist does not read, and none from
+``scan_en``, ``test_mode`` or, in mode ``shift``, the resets, which the SDC
+holds constant. In mode ``shift`` the flat session also found no path from
+``scan_in[0:10]`` or to ``scan_out[0:9]``, and the view gave none either, so
+these 21 scan ports were not compared in that mode and the check did not flag
+them. Sign-off does time them in ``shift``.
+
+The short figures are listed in the following table as the view's late
+clock-to-output less the block's nominal one, in mode ``func``, and a figure
+that stays within the 2 ps is marked so. Mode ``shift`` gave the same
+differences on ``scan_out[10]`` to ``[12]`` and ``verdict_alarm[0:2]``, and
+did not compare ``scan_out[3]`` to ``[7]``.
+
+=====================  =========  =========  ===============================
+Output                 SS         FF         Driver, distance to the pin
+=====================  =========  =========  ===============================
+``verdict_alarm[0]``   -4.3 ps    -5.4 ps    BUFx2, 52.7 um
+``verdict_alarm[1]``   -6.1 ps    -8.7 ps    BUFx2, 78.5 um
+``verdict_alarm[2]``   -3.2 ps    -2.6 ps    BUFx2, 50.3 um
+``scan_out[3]``        -2.0 ps    -2.3 ps    BUFx16f, 102.7 um
+``scan_out[4]``        -2.1 ps    -2.3 ps    BUFx16f, 109.9 um
+``scan_out[5]``        -2.0 ps    -2.2 ps    BUFx16f, 100.9 um
+``scan_out[6]``        within     -2.0 ps    BUFx16f, 110.1 um
+``scan_out[7]``        -3.6 ps    -3.9 ps    BUFx16f, 109.1 um
+``scan_out[10]``       -4.1 ps    -4.3 ps    BUFx16f, 109.2 um
+``scan_out[11]``       -2.4 ps    -2.7 ps    BUFx16f, 108.5 um
+``scan_out[12]``       -4.2 ps    -4.5 ps    BUFx16f, 110.6 um
+=====================  =========  =========  ===============================
+
+The distance is the Manhattan distance in the S5 database from the driving
+cell's origin to the pin. Every one of these outputs is driven across a long
+wire inside the block, 9.7 fF in all on the net of ``verdict_alarm[1]``. The
+view's table over load does not follow that wire's delay, so it is optimistic
+by up to 8.7 ps, which the late row of section 2.3 includes. Outputs whose
+driver stands at the pin agree, such as ``verdict_valid`` (2.4 um, 0.5 ps)
+and ``scan_out[0]`` (2.4 um, 0.1 ps). Distance alone does not decide it,
+because ``desc_ready``, driven from 59.5 um, agrees within 0.7 ps. The check
+stays at 2 ps and fails on these outputs until their drivers are placed at
+the pins.

@@ -23,7 +23,7 @@ ECO, recovery, finish, views, sign-off and own checks at commit 4b6b21f,
 whose inputs to the earlier stages are the same (each stage is keyed by the
 content of its inputs). Release 1.0 is cut from that database (section
 "Release 1.0"). The runs are recorded in [runs/runs.rst](runs/runs.rst),
-records 2.19 to 2.21.
+records 2.19 to 2.22.
 
 The following table gives the targets against run S5, and against S3, the
 last sign-off of the previous outline at `SEGMENTS` = 64 (flow commit
@@ -67,7 +67,7 @@ runs, constraints for both modes, the L die and its outline sizing, the
 floorplan and scan target check, the grid and its IR drop, placement, the
 clock tree with delay cells for hold, global and detailed routing, the ECO
 route at zero markers, threshold recovery with its setup margin, sign-off,
-the hand-off views with their read-back, the integration notes, and CI
+the hand-off views, the integration notes, and CI
 (`make ci` passed on a clean clone of commit 872b72b in about 21 minutes).
 
 Open and not attempted:
@@ -79,8 +79,22 @@ Open and not attempted:
 - The setup margin of 10 ps in the recovery stage covers the 4 ps by which
   sign-off timed S4 tighter than the flow's own session at one input port.
   The cause of that difference was not traced.
-- Hold at FF is +7.70 ps. A top that times the block flat may read it 4 to 6
-  ps worse, as the integration notes say.
+- Hold at FF is +7.70 ps on the block alone. A top that times the block flat
+  with its own wiring may read it some picoseconds worse; no flat timing of a
+  top has been run.
+- The views' read-back (`make views-readback`, runs/readback.rst) fails: the
+  LEF and the netlist agree with the database, and setup and hold arcs of
+  every Liberty view agree within 0.002 ps, but each view gives the late
+  clock-to-output of 6 to 11 outputs 2.0 to 8.7 ps shorter than the block
+  (worst `verdict_alarm[1]`, -6.1 ps at SS and -8.7 ps at FF), on outputs
+  driven across 50 to 111 um of wire. A top should add that margin at those
+  outputs (doc/integration.rst, section 11). The cause was not traced.
+- The read-back compares no figure for `scan_in[0:10]` and `scan_out[0:9]` in
+  mode `shift` on either side, and does not report it; sign-off times them.
+- The plain `*_resolved.sdc` copies take another `core_clk` reference register
+  than sign-off does, so their budgets start 0.1 to 1.1 ps earlier in mode
+  `func` and 3.1 to 4.9 ps later in mode `shift`; the committed SDCs with the
+  sign-off's SDC library are the reference.
 
 ## Release 1.0
 
@@ -91,7 +105,7 @@ Release 1.0 is the commit tagged `v1.0`, cut from the database of run S5.
 | Database | `6_final.odb` of run S5, `make signoff SIGNOFF_FLAGS=--record` from a clean clone, flow commit 4b6b21f |
 | Verdict | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels and faults not applicable; record written by the run), every own check passing |
 | Release commit | differs from 4b6b21f only in documents, run records, pictures and `runs/signoff.csv`, the figures that S5 recorded, so every stage of a clean clone keys as in S5 |
-| Release bars | `signoff run signoff/narok_tad.toml --release` on a clean clone of the release commit (run S6) |
+| Release bars | `signoff run signoff/narok_tad.toml --release` passed on a clean clone of commit d43e5fd (run S6, `SIGNOFF PASS`, record 20 of 20), beside a `make signoff` with every own check passing; the release commit adds only documents to d43e5fd |
 | Views | `make views` writes them from that database to `build/handoff/`: `6_final.gds`, `narok_tad.lef` (the L as OVERLAP), `6_final.v`, `narok_tad_slow.lib`, `narok_tad_fast.lib`, `narok_tad_shift_slow.lib`, `narok_tad_shift_fast.lib`, `narok_tad_slow.spef`, `narok_tad_fast.spef`, `narok_tad.sdc`, `narok_tad_shift.sdc`, `narok_tad_func_resolved.sdc`, `narok_tad_shift_resolved.sdc` and `vt_mix.rpt` |
 | Integration | [doc/integration.rst](doc/integration.rst), with the read-back of the views in [runs/readback.rst](runs/readback.rst) |
 
