@@ -105,7 +105,7 @@ Release 1.0 is the commit tagged `v1.0`, cut from the database of run S5.
 | Database | `6_final.odb` of run S5, `make signoff SIGNOFF_FLAGS=--record` from a clean clone, flow commit 4b6b21f |
 | Verdict | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels and faults not applicable; record written by the run), every own check passing |
 | Release commit | differs from 4b6b21f only in documents, run records, pictures and `runs/signoff.csv`, the figures that S5 recorded, so every stage of a clean clone keys as in S5 |
-| Release bars | `signoff run signoff/narok_tad.toml --release` passed on a clean clone of commit d43e5fd (run S6, `SIGNOFF PASS`, record 20 of 20), beside a `make signoff` with every own check passing; the release commit adds only documents to d43e5fd |
+| Release bars | `signoff run signoff/narok_tad.toml --release` passed on a clean clone of the release commit (run S7, `SIGNOFF PASS`, record 20 of 20), beside a `make signoff` with every own check passing; S6 did the same on commit d43e5fd |
 | Views | `make views` writes them from that database to `build/handoff/`: `6_final.gds`, `narok_tad.lef` (the L as OVERLAP), `6_final.v`, `narok_tad_slow.lib`, `narok_tad_fast.lib`, `narok_tad_shift_slow.lib`, `narok_tad_shift_fast.lib`, `narok_tad_slow.spef`, `narok_tad_fast.spef`, `narok_tad.sdc`, `narok_tad_shift.sdc`, `narok_tad_func_resolved.sdc`, `narok_tad_shift_resolved.sdc` and `vt_mix.rpt` |
 | Integration | [doc/integration.rst](doc/integration.rst), with the read-back of the views in [runs/readback.rst](runs/readback.rst) |
 
