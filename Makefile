@@ -97,6 +97,54 @@ finish: recover
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(abspath flow/final_report.tcl) do-5_route do-5_route.sdc do-finish do-gds
 
 # ============================================================================
+# ECO 1.1: output drivers at their pins
+# ============================================================================
+
+# The ECO starts from the release 1.0 final database, which the stages above
+# rebuild unchanged, and works in a flow variant of its own. Its driver
+# session places and routes the new drivers, a separate session extracts the
+# result, and the timing session holds the release's slack margins.
+ECO_VARIANT := output_drivers
+ECO_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_SCRIPTS := eco/output_drivers.tcl eco/timing.tcl flow/extract.tcl
+
+ORFS_ECO = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=flow/config.mk \
+             WORK_HOME=$(WORK_HOME) \
+             FLOW_VARIANT=$(ECO_VARIANT) \
+             DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: eco-drivers eco-finish eco-views do-eco-drivers
+eco-drivers: finish
+	$(STAGE) eco_drivers finish "$(ECO_SCRIPTS)" $(ECO_RESULTS)/5_3_fillcell.odb -- \
+	  $(MAKE) --no-print-directory do-eco-drivers
+
+do-eco-drivers:
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ln -s $(abspath $(RESULTS_DIR)/6_final.odb) $(ECO_RESULTS)/5_0_start.odb
+	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/output_drivers.tcl)
+	EXTRACT_STAGE=5_2_route $(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/timing.tcl)
+
+# Extraction, the final report and the GDS, as for the release
+eco-finish: eco-drivers
+	$(STAGE) eco_finish eco_drivers "flow/final_report.tcl" $(ECO_RESULTS)/6_final.gds -- \
+	  $(ORFS_ECO) PRE_FINAL_REPORT_TCL=$(abspath flow/final_report.tcl) do-5_route do-5_route.sdc do-finish do-gds
+
+eco-views: eco-finish
+	$(STAGE) eco_views eco_finish "flow/narok_tad.sdc flow/narok_tad_shift.sdc $(VIEWS_SCRIPTS)" $(HANDOFF_ECO)/narok_tad.lef -- \
+	  $(MAKE) --no-print-directory do-views HANDOFF=$(HANDOFF_ECO) VIEWS_FROM=$(ECO_RESULTS) VIEWS_WORK=build/views_eco
+
+
+# Read-back of the ECO's views against its database and its sign-off run
+.PHONY: eco-views-readback
+eco-views-readback: eco-views
+	$(MAKE) --no-print-directory do-views-readback HANDOFF=$(HANDOFF_ECO) VIEWS_FROM=$(ECO_RESULTS) \
+	  VIEWS_WORK=build/views_eco READBACK=build/views_readback_eco READBACK_SIGNOFF=build/signoff/eco
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -106,12 +154,14 @@ finish: recover
 # with both loaded the fast view gets the slow corner's clock-to-output.
 # ASAP7 has one extraction rule set, so the SPEF of both corners is the
 # flow's own extraction of the final database.
-HANDOFF    := build/handoff
-VIEWS_FROM := $(RESULTS_DIR)
-VIEWS_WORK := build/views
+HANDOFF     ?= build/handoff
+HANDOFF_ECO := build/handoff_eco
+VIEWS_FROM  ?= $(RESULTS_DIR)
+VIEWS_WORK  ?= build/views
 
 VIEWS_RESULTS = $(VIEWS_WORK)/results/asap7/$(DESIGN)/base
-VIEWS_SCRIPTS = scripts/abstract_outline.tcl scripts/vt_mix.tcl scripts/resolved_sdc.tcl
+VIEWS_SCRIPTS = scripts/abstract_outline.tcl scripts/vt_mix.tcl scripts/resolved_sdc.tcl scripts/readback_liberty.tcl \
+                scripts/spef_annotation.tcl
 
 ORFS_VIEWS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=flow/config.mk \
@@ -134,24 +184,47 @@ define views_sdc
 
 endef
 
+# Mode shift holds every clock gate's SE at 1, which makes the condition of
+# the kit's open falling arc true, and OpenSTA then disables the gate's
+# default arc, so no rising edge passes a gate and the scan ports behind one
+# get no arc. Its views are written from copies of the kit's Liberty with
+# that condition dropped (scripts/readback_liberty.tcl).
+VIEW_LIBS_slow := SLOW
+VIEW_LIBS_fast := FAST
+
+define mended_abstract
+libs="$$($(ORFS_VIEWS) print-$(2)_LIB_FILES | sed -n 's/^$(2)_LIB_FILES: //p')" && \
+	  mended="$$($(2)_LIB_FILES="$$libs" tclsh scripts/readback_liberty.tcl $(1) $(abspath $(VIEWS_WORK))/liberty)" && \
+	  $(ORFS_VIEWS) do-generate_abstract CORNERS=$(1) $(2)_LIB_FILES="$$mended"
+endef
+
 # Timing view of one mode at one corner. The abstract step reads the SDC and
 # SPEF of its stage by name, so both are put in place under those names.
 define timing_view
 	cp $(VIEWS_RESULTS)/views_$(1).sdc $(VIEWS_RESULTS)/6_final.sdc
 	ln -sfn $(abspath $(HANDOFF)/$(DESIGN)_$(2).spef) $(VIEWS_RESULTS)/6_final.spef
-	$(ORFS_VIEWS) do-generate_abstract CORNERS=$(2)
+	$(if $(filter shift,$(1)),$(call mended_abstract,$(2),$(VIEW_LIBS_$(2))),$(ORFS_VIEWS) do-generate_abstract CORNERS=$(2))
 	mv $(VIEWS_RESULTS)/$(DESIGN)_$(2).lib $(HANDOFF)/$(3)_$(2).lib
 
 endef
 
 # Mode SDC with the budgets' reference pins written out, for chip tools that
-# lack the sign-off's SDC library
+# lack the sign-off's SDC library. Sign-off chooses each reference register
+# in a session of one mode and one corner, so there is one file for each.
 define resolved_sdc
-	RESOLVED_SDC_IN=$(abspath $(2)) RESOLVED_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_slow.spef) \
-	  RESOLVED_SDC_OUT=$(abspath $(HANDOFF)/$(DESIGN)_$(1)_resolved.sdc) \
-	  $(ORFS_VIEWS) run RUN_SCRIPT=$(abspath scripts/resolved_sdc.tcl)
+	RESOLVED_SDC_IN=$(abspath $(2)) RESOLVED_ODB=$(abspath $(VIEWS_FROM)/6_final.odb) \
+	  RESOLVED_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$(3).spef) \
+	  RESOLVED_SDC_OUT=$(abspath $(HANDOFF)/$(DESIGN)_$(1)_$(3)_resolved.sdc) \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(abspath scripts/resolved_sdc.tcl) CORNERS=$(3)
 
 endef
+
+.PHONY: do-resolved-sdc
+do-resolved-sdc:
+	$(call resolved_sdc,func,flow/narok_tad.sdc,slow)
+	$(call resolved_sdc,func,flow/narok_tad.sdc,fast)
+	$(call resolved_sdc,shift,flow/narok_tad_shift.sdc,slow)
+	$(call resolved_sdc,shift,flow/narok_tad_shift.sdc,fast)
 
 .PHONY: do-views
 do-views:
@@ -168,8 +241,7 @@ do-views:
 	$(call timing_view,func,fast,$(DESIGN))
 	$(call timing_view,shift,slow,$(DESIGN)_shift)
 	$(call timing_view,shift,fast,$(DESIGN)_shift)
-	$(call resolved_sdc,func,flow/narok_tad.sdc)
-	$(call resolved_sdc,shift,flow/narok_tad_shift.sdc)
+	$(MAKE) --no-print-directory do-resolved-sdc
 	VT_ODB=$(VIEWS_FROM)/6_final.odb VT_REPORT=$(HANDOFF)/vt_mix.rpt $(OPENROAD) -exit scripts/vt_mix.tcl
 	OUTLINE_ODB=$(VIEWS_FROM)/6_final.odb OUTLINE_LEF_IN=$(VIEWS_RESULTS)/$(DESIGN).lef \
 	  OUTLINE_LEF_OUT=$(HANDOFF)/$(DESIGN).lef $(OPENROAD) -exit scripts/abstract_outline.tcl
@@ -181,19 +253,43 @@ do-views:
 # The LEF abstract and the netlist are read into a fresh session with the
 # platform's LEFs and checked against the final database. Each Liberty view
 # is read into OpenSTA and timed against the flat block at its corner, with
-# the SDC copy that it was written from. Every check runs, and the target
-# fails when any of them finds a load error or a difference.
-READBACK := build/views_readback
+# the SDC copy that it was written from. Each SPEF is read onto the netlist
+# in OpenSTA, and each resolved SDC is held to the reference registers and
+# budgets of the sign-off run in READBACK_SIGNOFF. Every check runs, and the
+# target fails when any of them finds a load error or a difference. The
+# read-back writes only into READBACK, so HANDOFF, VIEWS_FROM, VIEWS_WORK,
+# READBACK_SIGNOFF and READBACK can name the views of another database.
+READBACK         ?= build/views_readback
+READBACK_SIGNOFF ?= build/signoff/full
 
-READBACK_CHECKS := readback-lef readback-func-slow readback-func-fast readback-shift-slow readback-shift-fast
+READBACK_FLOW    = $(READBACK)/flow
+READBACK_RESULTS = $(READBACK_FLOW)/results/asap7/$(DESIGN)/base
 
-.PHONY: views-readback do-views-readback $(READBACK_CHECKS)
+# Sign-off's names of the flow's corners
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
+
+ORFS_READBACK = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=flow/config.mk \
+                  WORK_HOME=$(READBACK_FLOW) \
+                  FLOW_VARIANT=base \
+                  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+READBACK_VIEWS  := func-slow func-fast shift-slow shift-fast
+READBACK_CHECKS := readback-lef $(addprefix readback-,$(READBACK_VIEWS)) readback-spef-slow readback-spef-fast \
+                   $(addprefix readback-sdc-,$(READBACK_VIEWS))
+
+.PHONY: views-readback do-views-readback readback-cases $(READBACK_CHECKS)
 views-readback: views
 	$(MAKE) --no-print-directory do-views-readback
 
+# The flat sessions load the final database and the SDC copies that the
+# views were written from, in a flow folder of the read-back's own
 do-views-readback:
 	rm -rf $(READBACK)
-	mkdir -p $(READBACK)
+	mkdir -p $(READBACK_RESULTS)
+	ln -s $(abspath $(VIEWS_FROM)/6_final.odb) $(READBACK_RESULTS)/6_final.odb
+	cp $(VIEWS_RESULTS)/views_func.sdc $(VIEWS_RESULTS)/views_shift.sdc $(READBACK_RESULTS)/
 	READBACK_PHASE=database READBACK_ODB=$(VIEWS_FROM)/6_final.odb READBACK_EXPECT=$(READBACK)/database.tcl \
 	  $(OPENROAD) -exit scripts/readback_physical.tcl
 	@status=0; \
@@ -207,40 +303,108 @@ readback-lef:
 	READBACK_PHASE=views READBACK_EXPECT=$(abspath $(READBACK)/database.tcl) \
 	  READBACK_LEF=$(abspath $(HANDOFF)/$(DESIGN).lef) READBACK_NETLIST=$(abspath $(HANDOFF)/6_final.v) \
 	  READBACK_WORK=$(abspath $(READBACK)) \
-	  $(ORFS_VIEWS) run RUN_SCRIPT=$(abspath scripts/readback_physical.tcl)
+	  $(ORFS_READBACK) run RUN_SCRIPT=$(abspath scripts/readback_physical.tcl)
 
 # Mode and corner from the target's name, the view's name from both
 readback-func-slow readback-func-fast readback-shift-slow readback-shift-fast: readback-%:
 	READBACK_MODE=$(firstword $(subst -, ,$*)) READBACK_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$(lastword $(subst -, ,$*)).spef) \
 	  READBACK_FIGURES=$(abspath $(READBACK)/flat_$*.tcl) \
-	  $(ORFS_VIEWS) run RUN_SCRIPT=$(abspath scripts/readback_flat.tcl) CORNERS=$(lastword $(subst -, ,$*))
+	  $(ORFS_READBACK) run RUN_SCRIPT=$(abspath scripts/readback_flat.tcl) CORNERS=$(lastword $(subst -, ,$*))
 	READBACK_LIB=$(HANDOFF)/$(DESIGN)$(if $(filter shift-%,$*),_shift)_$(lastword $(subst -, ,$*)).lib \
 	  READBACK_FIGURES=$(READBACK)/flat_$*.tcl READBACK_REPORT=$(READBACK)/liberty_$*.rpt READBACK_WORK=$(READBACK) \
 	  sta -no_splash -exit scripts/readback_model.tcl
+
+# Libraries of a corner, as the flow reads them, for a shell command
+readback_libs = $$($(ORFS_READBACK) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+# SPEF= and RESOLVED_SDC= read another file in place of the hand-off's, for
+# the bad inputs below
+readback-spef-slow readback-spef-fast: readback-spef-%:
+	SPEF_FILE=$(or $(SPEF),$(HANDOFF)/$(DESIGN)_$*.spef) SPEF_NETLIST=$(HANDOFF)/6_final.v SPEF_DESIGN=$(DESIGN) \
+	  SPEF_LIBS="$(call readback_libs,$(shell echo $* | tr a-z A-Z))" SPEF_REPORT=$(READBACK)/spef_$*.rpt \
+	  sta -no_splash -exit scripts/spef_readback.tcl
+
+readback-sdc-func-slow readback-sdc-func-fast readback-sdc-shift-slow readback-sdc-shift-fast: readback-sdc-%:
+	READBACK_RESOLVED=$(abspath $(or $(RESOLVED_SDC),$(HANDOFF)/$(DESIGN)_$(subst -,_,$*)_resolved.sdc)) \
+	  READBACK_ODB=$(abspath $(VIEWS_FROM)/6_final.odb) \
+	  READBACK_SPEF=$(abspath $(HANDOFF)/$(DESIGN)_$(lastword $(subst -, ,$*)).spef) \
+	  READBACK_SIGNOFF_TIMING=$(abspath $(READBACK_SIGNOFF)/timing/$(firstword $(subst -, ,$*))/$(SIGNOFF_CORNER_$(lastword $(subst -, ,$*)))) \
+	  READBACK_REPORT=$(abspath $(READBACK)/budgets_$*.rpt) \
+	  $(ORFS_READBACK) run RUN_SCRIPT=$(abspath scripts/readback_budgets.tcl) CORNERS=$(lastword $(subst -, ,$*))
+
+# Bad inputs, each of which must fail its check with the line given. The
+# repository holds no SPEF, so the SPEF without a net is the slow hand-off
+# SPEF less its first net, written at run time. Needs the hand-off views and
+# the sign-off run that the read-back uses.
+READBACK_CASES := $(READBACK)/cases
+
+define readback_case
+	@echo "=== case $(1)"; \
+	if $(2) > $(READBACK_CASES)/$(1).log 2>&1; then \
+	  echo "=== NOT FAILED: case $(1)"; echo $(1) >> $(READBACK_CASES)/unexpected; \
+	elif grep -F '$(3)' $(READBACK_CASES)/$(1).log; then \
+	  echo "=== failed as expected: case $(1)"; \
+	else \
+	  tail -5 $(READBACK_CASES)/$(1).log; echo "=== FAILED without '$(3)': case $(1)"; echo $(1) >> $(READBACK_CASES)/unexpected; \
+	fi
+
+endef
+
+CASE_MODEL = READBACK_WORK=$(READBACK_CASES) sta -no_splash -exit scripts/readback_model.tcl
+
+readback-cases:
+	rm -rf $(READBACK_CASES)
+	mkdir -p $(READBACK_CASES)
+	$(call readback_case,no_figure,READBACK_LIB=$(HANDOFF)/$(DESIGN)_slow.lib \
+	  READBACK_FIGURES=tests/cases/readback_no_figure.tcl READBACK_REPORT=$(READBACK_CASES)/no_figure.rpt $(CASE_MODEL),NO FIGURE)
+	$(call readback_case,truncated_liberty,READBACK_LIB=tests/cases/readback_truncated.lib \
+	  READBACK_FIGURES=tests/cases/readback_no_figure.tcl READBACK_REPORT=$(READBACK_CASES)/truncated.rpt $(CASE_MODEL),FAIL read_liberty)
+	awk '/^\*D_NET/ && !dropped { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; dropped = 1 }' \
+	  $(HANDOFF)/$(DESIGN)_slow.spef > $(READBACK_CASES)/net_removed.spef
+	$(call readback_case,net_removed,$(MAKE) --no-print-directory readback-spef-slow READBACK=$(READBACK_CASES) \
+	  SPEF=$(READBACK_CASES)/net_removed.spef,1 with a load not annotated)
+	$(call readback_case,other_reference,$(MAKE) --no-print-directory readback-sdc-func-slow READBACK=$(READBACK_CASES) \
+	  RESOLVED_SDC=tests/cases/readback_other_reference.sdc,in the resolved SDC and to)
+	$(call readback_case,budget_moved,$(MAKE) --no-print-directory readback-sdc-func-slow READBACK=$(READBACK_CASES) \
+	  RESOLVED_SDC=tests/cases/readback_budget_moved.sdc,budgets differ by more than)
+	! test -s $(READBACK_CASES)/unexpected
 
 # ============================================================================
 # Checks
 # ============================================================================
 
+# The checks of a final database read it from CHECK_RESULTS, the release
+# 1.0 database by default, and write their reports to CHECKS_DIR. With
+# CHECK_VARIANT=$(ECO_VARIANT) they judge the ECO's database.
+CHECK_VARIANT ?= base
+CHECK_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(CHECK_VARIANT)
+CHECKS_DIR    ?= build/checks
+
+ORFS_CHECK = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=flow/config.mk \
+               WORK_HOME=$(WORK_HOME) \
+               FLOW_VARIANT=$(CHECK_VARIANT) \
+               DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
 # Placed layout and flow settings against the floorplan and scan targets
 CHECK_STAGE ?= 3_place
 check-floorplan: $(if $(filter 3_place,$(CHECK_STAGE)),place)
-	CHECK_ODB=$(RESULTS_DIR)/$(CHECK_STAGE).odb CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=flow/outline.mk \
+	CHECK_ODB=$(CHECK_RESULTS)/$(CHECK_STAGE).odb CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=flow/outline.mk \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # Threshold mix of a stage's database, the signed-off one by default
 VT_STAGE ?= 6_final
 
 vt-mix:
-	VT_ODB=$(RESULTS_DIR)/$(VT_STAGE).odb VT_ENFORCE=1 $(OPENROAD) -exit scripts/vt_mix.tcl
+	VT_ODB=$(CHECK_RESULTS)/$(VT_STAGE).odb VT_ENFORCE=1 $(OPENROAD) -exit scripts/vt_mix.tcl
 
 # Insertion delay and skew, on extracted parasitics for the final database
 CLOCK_STAGE ?= 6_final
 clock-tree:
-	mkdir -p build/checks
-	CLOCK_ODB=$(CLOCK_STAGE).odb CLOCK_SDC=$(CLOCK_STAGE).sdc CLOCK_REPORT=$(abspath build/checks/clock_tree.rpt) \
-	  $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(RESULTS_DIR)/6_final.spef)) \
-	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl)
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_ODB=$(CLOCK_STAGE).odb CLOCK_SDC=$(CLOCK_STAGE).sdc CLOCK_REPORT=$(abspath $(CHECKS_DIR)/clock_tree.rpt) \
+	  $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(CHECK_RESULTS)/6_final.spef)) \
+	  $(ORFS_CHECK) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl)
 
 # IR-drop feed points under the chip's M8 straps, from the floorplan
 power-sources: floorplan
@@ -265,33 +429,48 @@ reset-x:
 	tests/reset_x/run.sh
 
 reset-x-final:
-	tests/reset_x/run.sh $(RESULTS_DIR)/6_final.v
+	tests/reset_x/run.sh $(CHECK_RESULTS)/6_final.v
 
 # Shift through every scan chain of a stage netlist in Icarus (about ten minutes)
 SCAN_STAGE ?= 6_final
 scan-shift:
-	tests/scan_shift/run.sh $(RESULTS_DIR)/$(SCAN_STAGE).odb
+	tests/scan_shift/run.sh $(CHECK_RESULTS)/$(SCAN_STAGE).odb
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every stage to GDS and the hand-off views, the sign-off command and the
-# project's own checks. Each check runs even when an earlier one fails, and
-# the target fails when any of them does.
+# Every stage to GDS and the hand-off views of release 1.0 and of the ECO,
+# the sign-off command on each database and the project's own checks. The
+# two databases are judged side by side. Each check runs even when an
+# earlier one fails, and the target fails when any of them does.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
 SIGNOFF_FLAGS ?=
-signoff: views
-	mkdir -p build/checks
+signoff: views eco-views
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base signoff-eco
+
+.PHONY: signoff-base signoff-eco
+signoff-base:
+	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN).toml \
+	  SIGNOFF_OUT=build/signoff/full CHECK_VARIANT=base CHECKS_DIR=build/checks
+
+signoff-eco:
+	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml \
+	  SIGNOFF_OUT=build/signoff/eco CHECK_VARIANT=$(ECO_VARIANT) CHECKS_DIR=build/checks_eco \
+	  SIGNOFF_EXTRA="$(MAKE) --no-print-directory eco-views-readback"
+
+.PHONY: signoff-database
+signoff-database:
+	mkdir -p $(CHECKS_DIR)
 	@status=0; \
-	for check in "signoff run signoff/$(DESIGN).toml --out build/signoff/full $(SIGNOFF_FLAGS)" \
+	for check in "signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 	             "$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final" \
 	             "$(MAKE) --no-print-directory clock-tree" \
 	             "$(MAKE) --no-print-directory vt-mix" \
 	             "$(MAKE) --no-print-directory reset-x" \
 	             "$(MAKE) --no-print-directory reset-x-final" \
-	             "$(MAKE) --no-print-directory scan-shift"; do \
-	  echo "=== $$check"; \
+	             "$(MAKE) --no-print-directory scan-shift" $(if $(SIGNOFF_EXTRA),"$(SIGNOFF_EXTRA)"); do \
+	  echo "=== $(CHECK_VARIANT): $$check"; \
 	  if $$check; then echo "=== passed: $$check"; else echo "=== FAILED: $$check"; status=1; fi; \
 	done; \
 	exit $$status

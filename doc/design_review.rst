@@ -8,8 +8,9 @@ was shown with a concrete failing case and checked against the plan and the
 platform views, and the plan was fixed where a fix is given. Findings R1 to R9
 come from the first review and C1 to C6 from the second. Findings F1 to F4
 come from a review of the routed design of run S3, read as chip integration
-would read it, and reopened the RTL freeze for F1. Later work that
-changes the architecture is reviewed in the same way.
+would read it, and reopened the RTL freeze for F1. F5 comes from the
+read-back of the release 1.0 views. Later work that changes the
+architecture is reviewed in the same way.
 
 
 1 Findings
@@ -122,4 +123,14 @@ those of the flow.
 |     | 1,295 of them on descriptor inputs at    |          | cells; late long-leaf copies are   | the tree step of C8,     |
 |     | four or five BUFx2 a bit, and routed     |          | fed one stage up. Register skew    | clock-tree script        |
 |     | utilisation reached 55.19%.              |          | and insertion delay stay open.     |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| F5  | The Liberty views of release 1.0 gave    | high     | Every output is driven by a buffer | Trace T3 at SS and FF,   |
+|     | the late clock-to-output of 6 to 11      |          | within 10 um of its pin, sized for | ECO run E12, its         |
+|     | outputs 2.0 to 8.7 ps shorter than the   |          | the port's load, so the long wire  | sign-off and ``make      |
+|     | block (``verdict_alarm[1]``, -6.1 ps at  |          | runs ahead of it and inside the    | views-readback`` on its  |
+|     | SS, -8.7 ps at FF). A view holds the     |          | view's arcs. Made as an ECO on the | views                    |
+|     | wire after an output's driver as pin     |          | release 1.0 database.              |                          |
+|     | capacitance and drops its resistance,    |          |                                    |                          |
+|     | and the port buffers stood 50 to 111 um  |          |                                    |                          |
+|     | from their pins.                         |          |                                    |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+

@@ -908,6 +908,29 @@ session that writes the database, because it drops the router's patches from
 the database in memory.
 
 
+14.4 Output drivers
+-------------------
+
+Every output port is driven by a buffer whose output pin stands within 10 um
+of the port pin, measured centre to centre as the sum of the horizontal and
+vertical distances. The core begins 2.16 um inside the die, so the first rows
+are within reach of every pin. The buffer is sized for the port's load of
+section 14.1 and the Interface Specification at one x2 step for each 4 fF
+begun: ``BUFx2_ASAP7_75t_R`` for the 2 fF and 4 fF ports and
+``BUFx4_ASAP7_75t_R`` for the 8 fF ``verdict_*`` ports. A long wire from the
+logic then runs inside the block, ahead of that buffer.
+
+The rule exists for the timing views. A view written by the abstract step
+gives each output's wire as the pin's capacitance and drops its resistance,
+so the resistive delay of a long wire after the last buffer is left out of
+the view's clock-to-output. Inputs need no such rule, because their wires
+lie inside the view's setup and hold arcs.
+
+Release 1.0 predates the rule. It is applied to that database as an ECO
+(``eco/output_drivers.tcl``), which adds a driver at each output whose
+buffer stands farther away, in sites held by fillers, with a free site on
+either side, and routes only the port nets again. No other cell moves.
+
 15 Power grid and IR drop
 =========================
 

@@ -22,9 +22,21 @@ if {[llength $::env(CORNERS)] != 1} {
 }
 set corner $::env(CORNERS)
 
+# Kit Liberty with open clock gates passing both edges
+source [file join [file dirname [info script]] readback_liberty.tcl]
+mend_clock_gates $corner [file join $::env(OBJECTS_DIR) liberty]
+
 # The SDC copy that the view was written from
 load_design 6_final.odb views_$::env(READBACK_MODE).sdc
 read_spef $::env(READBACK_SPEF)
+
+source [file join [file dirname [info script]] spef_annotation.tcl]
+set annotation [spef_annotation]
+set unannotated [concat [dict get $annotation missing] [dict get $annotation partial]]
+if {[llength $unannotated]} {
+  puts "readback_flat: FAIL [llength $unannotated] nets with a load have no parasitics, first [lindex $unannotated 0]"
+  exit 1
+}
 
 # As in the abstract step
 set_propagated_clock [all_clocks]
@@ -54,8 +66,36 @@ set signoff [port_figures]
 unset_timing_derate
 set nominal [port_figures]
 
+# Ports without a figure, with the value that the mode holds them at and,
+# for an input, the count of cell pins and outputs that read its net
+set block [ord::get_db_block]
+set idle {}
+foreach object [get_ports *] {
+  set port [get_full_name $object]
+  if {![dict exists $nominal $port] || [dict size [dict get $nominal $port]] > 1} {
+    continue
+  }
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $object]]
+  set readers 0
+  set net [[$block findBTerm $port] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr readers
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr readers
+      }
+    }
+  }
+  dict set idle $port [list constant $value readers $readers]
+}
+
 set handle [open $::env(READBACK_FIGURES) w]
 puts $handle [list corner $corner mode $::env(READBACK_MODE) clocks $clocks loads $loads \
-  mean_arrival $mean_arrival figures $nominal signoff $signoff]
+  mean_arrival $mean_arrival figures $nominal signoff $signoff idle $idle]
 close $handle
-puts "readback_flat: [dict size $nominal] ports measured at $corner, mean clock arrival $mean_arrival ps, written $::env(READBACK_FIGURES)"
+puts "readback_flat: [dict size $nominal] ports measured at $corner, [dict size $idle] without a figure,\
+  mean clock arrival $mean_arrival ps, written $::env(READBACK_FIGURES)"

@@ -30,7 +30,8 @@ foreach name {READBACK_LIB READBACK_FIGURES} {
 set handle [open $::env(READBACK_FIGURES) r]
 set flat [read $handle]
 close $handle
-foreach key {corner mode clocks loads mean_arrival figures signoff} {
+regsub -all -line {^#.*$} $flat {} flat
+foreach key {corner mode clocks loads mean_arrival figures signoff idle} {
   if {[catch {dict get $flat $key}]} {
     fail "no $key in $::env(READBACK_FIGURES)"
   }
@@ -214,6 +215,28 @@ dict for {port entry} $block_figures {
   }
 }
 
+# A port without a figure on either side is excused only when the mode
+# holds it constant or, for an input, when no cell reads its net.
+set idle_facts [dict get $flat idle]
+set held      {}
+set unread    {}
+set unfigured {}
+dict for {port entry} $block_figures {
+  if {[dict size $entry] > 1 || ([dict exists $view_figures $port] && [dict size [dict get $view_figures $port]] > 1)} {
+    continue
+  }
+  set facts [expr {[dict exists $idle_facts $port] ? [dict get $idle_facts $port] : {}}]
+  set value [expr {[dict exists $facts constant] ? [dict get $facts constant] : "unknown"}]
+  set readers [expr {[dict exists $facts readers] ? [dict get $facts readers] : "unknown"}]
+  if {$value in {0 1}} {
+    lappend held [format "%-22s held at %s" $port $value]
+  } elseif {[dict get $entry direction] eq "input" && $readers eq "0"} {
+    lappend unread [format "%-22s read by no cell" $port]
+  } else {
+    lappend unfigured [format "%-22s %-6s value %s, %s readers" $port [dict get $entry direction] $value $readers]
+  }
+}
+
 set sample_ports {desc_valid {desc_src_addr[0]} desc_ready verdict_valid {verdict_alarm[2]}
                   apb_psel {apb_pwdata[0]} {apb_prdata[0]} irq {scan_in[0]} {scan_out[0]} {scan_out[15]}}
 
@@ -259,13 +282,22 @@ lappend lines "On one side only: [llength $one_side]"
 foreach entry [lrange $one_side 0 29] {
   lappend lines "  $entry"
 }
+lappend lines "Without a figure on either side: [expr {[llength $held] + [llength $unread] + [llength $unfigured]}],\
+  [llength $held] held constant, [llength $unread] read by no cell, [llength $unfigured] neither"
+foreach entry [concat $held $unread] {
+  lappend lines "  $entry"
+}
+foreach entry [lrange $unfigured 0 29] {
+  lappend lines "  $entry  NO FIGURE"
+}
 lappend lines "Beyond the tolerance: [llength $misses]"
 foreach entry [lrange $misses 0 29] {
   lappend lines "  $entry"
 }
-set verdict [expr {[llength $one_side] || [llength $misses] ? "FAIL" : "PASS"}]
+set verdict [expr {[llength $one_side] || [llength $misses] || [llength $unfigured] ? "FAIL" : "PASS"}]
 set total [expr {$compared(setup) + $compared(hold) + $compared(late)}]
-lappend lines "readback_model: $verdict $total figures compared, [llength $misses] beyond $tolerance ps, [llength $one_side] on one side only"
+lappend lines "readback_model: $verdict $total figures compared, [llength $misses] beyond $tolerance ps,\
+  [llength $one_side] on one side only, [llength $unfigured] ports without a figure on either side"
 
 set text [join $lines \n]
 puts $text
