@@ -224,8 +224,11 @@ foreach bterm $far_ports {
   lappend taken [list $x $y0 $x1 [expr {$y0 + $height}]]
   unset -nocomplain ::spans($row_index)
 
+  # The port's net keeps the port's name, as the netlist writer names it
+  # after the port, and the net ahead of the driver takes a new one.
   set net [$bterm getNet]
-  set outer [odb::dbNet_create $block "output_driver_net_$index"]
+  $net rename "output_driver_net_$index"
+  set outer [odb::dbNet_create $block $port_name]
   $bterm disconnect
   $bterm connect $outer
   [$driver findITerm A] connect $net
