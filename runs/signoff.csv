@@ -17,3 +17,21 @@ narok_tad,setup_slack_ns,0.01114
 narok_tad,synth_cells,39276
 narok_tad,timed_endpoints,30935
 narok_tad,wire_length_um,223863
+narok_tad-eco,bench_accepted,10300
+narok_tad-eco,bench_cycles,10560
+narok_tad-eco,bench_latency_cycles,14
+narok_tad-eco,bench_windows_closed,65
+narok_tad-eco,cell_area_um2,6286.72
+narok_tad-eco,core_area_um2,19166.3
+narok_tad-eco,descriptor_rate,1
+narok_tad-eco,die_area_um2,20407.3
+narok_tad-eco,excepted_endpoints,336
+narok_tad-eco,exceptions,17
+narok_tad-eco,hold_slack_ns,0.007714
+narok_tad-eco,max_delays_ns,10.889
+narok_tad-eco,period_ns,0.889
+narok_tad-eco,power_mw,102.947
+narok_tad-eco,setup_slack_ns,0.011137
+narok_tad-eco,synth_cells,39276
+narok_tad-eco,timed_endpoints,30935
+narok_tad-eco,wire_length_um,223914

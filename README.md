@@ -10,65 +10,63 @@ ASAP7, targeted at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C.
 
 ![Routed narok_tad: the die L with the parser's notch in the upper right, the nine macros in dark grey, lane 0 blue, lane 1 green, lane 2 red, ingress and hash orange, register block purple, clock tree brown](doc/figures/narok_tad_routed.png)
 
-The picture is the final database of run S5 (flow commit 4b6b21f), cells
-coloured by block. The die is the L itself, 174.96 x 116.64 um in its box.
+The picture is the final database of release 1.1 (ECO run E12 on the
+database of release 1.0), cells coloured by block. The die is the L itself,
+174.96 x 116.64 um in its box.
 
 ## Status
 
-The design is **signed off**: `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone (run S5) read `SIGNOFF PASS narok_tad: 28 passed`, and every
-own check passed on the same database. The clean clone's build folder began
-empty. Its stages through detailed routing ran at commit 648a71e, and the
-ECO, recovery, finish, views, sign-off and own checks at commit 4b6b21f,
-whose inputs to the earlier stages are the same (each stage is keyed by the
-content of its inputs). Release 1.0 is cut from that database (section
-"Release 1.0"). The runs are recorded in [runs/runs.rst](runs/runs.rst),
-records 2.19 to 2.22.
+Release 1.1 is **signed off**. It is release 1.0 with a driver at each
+output pin, made as an ECO on the release 1.0 database so that the Liberty
+views time the outputs as the block does (doc/design_review.rst, F5).
+`make signoff` rebuilds the release 1.0 database from the committed files,
+applies the ECO to it, and signs off both. In run S9 both read
+`SIGNOFF PASS` with every own check passing, and the views of the ECO read
+back within 2 ps. The runs are recorded in [runs/runs.rst](runs/runs.rst),
+records 2.23 to 2.27, and the read-back in
+[runs/readback.rst](runs/readback.rst).
 
-The following table gives the targets against run S5, and against S3, the
-last sign-off of the previous outline at `SEGMENTS` = 64 (flow commit
-cdfadd8).
+The following table gives the targets against release 1.0 (run S5, rebuilt
+on a new machine as S8 with the same figures) and release 1.1 (ECO run E12,
+signed off in S9).
 
-| Target | Specification | S5, release database | S3, previous outline |
+| Target | Specification | Release 1.0, S5 (S8) | Release 1.1, E12 (S9) |
 |---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | +11.14 ps (func), +7.34 ns (shift) | +8.63 ps |
-| Setup at FF | slack >= 0 | +237.5 ps (func), +7.68 ns (shift) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.70 ps, both modes | +9.07 ps, both modes |
-| Standard cells | about 49,000 (estimate) | 39,276 synthesised at `SEGMENTS` = 128, the corrected planned size; 40,929 placed logic cells | 38,706 at 64 |
+| core_clk setup at SS | 889 ps, slack >= 0 | +11.14 ps (func), +7.34 ns (shift) | +11.14 ps (func), +7.34 ns (shift) |
+| Setup at FF | slack >= 0 | +237.5 ps (func), +7.68 ns (shift) | +233.0 ps (func), +7.68 ns (shift) |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.70 ps, both modes | +7.71 ps, both modes |
+| Outputs driven from within 10 um of the pin (specification 14.4) | every output | 43 of 62 | 62 of 62 |
+| Liberty views against the block, late clock-to-output | within 2 ps | 2.0 to 8.7 ps short on 6 to 11 outputs | within 2 ps on every figure of all four views (790 each) |
+| ECO changes (frozen start: the release 1.0 database) | one driver per far output, nothing else | - | 19 cells added, 0 moved, resized or removed, 38 nets rerouted |
+| Standard cells | about 49,000 (estimate) | 39,276 synthesised at `SEGMENTS` = 128, the corrected planned size; 40,929 placed logic cells | 40,948 placed logic cells |
 | Macros | nine | nine | nine |
-| Outline | L, 3:2 box, notch 40% x 50% upper right | die L, box 174.96 x 116.64 um, notch 69.984 x 58.32 um | rectangle 171.18 x 115.56 um |
-| Die box | <= 20,500 um2 | 20,407.3 um2 | 19,781.6 um2 |
-| Utilisation, synthesised netlist | 52% | 51.66% of the core L | 51.99% |
-| Signal layers | M1 to M7 | M2 to M7, no global-route overflow | same |
-| Router markers | none | 0 after the route and 0 after the ECO route | 645 after the ECO |
-| Hold cells at the tree step | (review F4) | 880 HB4xp67 | 2,117 BUFx2 |
-| Clock slew at TT | 60 ps (sign-off) | 53.6 ps | 50.7 ps |
-| Register skew and insertion at SS | own limits 111 ps and 500 ps | 86.4 ps, 342.0 to 428.5 ps | 83.5 ps, 432.4 ps |
-| Static IR drop | <= 2% per rail | VSS 1.82% (12.7 mV), VDD 1.54% (10.8 mV) | VSS 2.43%, VDD 2.14% |
-| Vt mix | SLVT <= 32%, RVT >= 35% | SLVT 0.74%, LVT 3.02%, RVT 96.24% | SLVT 0.72%, RVT 96.57% |
+| Outline | L, 3:2 box, notch 40% x 50% upper right | die L, box 174.96 x 116.64 um, notch 69.984 x 58.32 um | unchanged |
+| Die box | <= 20,500 um2 | 20,407.3 um2 | unchanged |
+| Utilisation, synthesised netlist | 52% | 51.66% of the core L | unchanged |
+| Signal layers | M1 to M7 | M2 to M7, no global-route overflow | unchanged |
+| Router markers | none | 0 after the route and after the ECO route | 0 after the output driver route |
+| Clock slew at TT | 60 ps (sign-off) | 53.6 ps | 53.6 ps |
+| Register skew and insertion at SS | own limits 111 ps and 500 ps | 86.4 ps, 342.0 to 428.5 ps | 86.5 ps, 341.9 to 428.5 ps |
+| Static IR drop | <= 2% per rail | VSS 1.82% (12.7 mV), VDD 1.54% (10.8 mV) | VSS 1.82% (12.7 mV), VDD 1.54% (10.8 mV) |
+| Vt mix | SLVT <= 32%, RVT >= 35% | SLVT 0.74%, LVT 3.02%, RVT 96.24% | SLVT 0.74%, LVT 3.02%, RVT 96.24% |
 | DRC, LVS, routing rules | clean | pass | pass |
-| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (bench) | 1.000 |
-| Latency, input to verdict register | <= 16 cycles | 14 (bench) | 14 |
-| Coverage | 90% lines and branches | 98.19% lines, 95.98% branches | 99.4%, 98.0% |
+| Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (bench) | 1.000 (bench) |
+| Latency, input to verdict register | <= 16 cycles | 14 (bench) | 14 (bench) |
+| Coverage | 90% lines and branches | 98.19% lines, 95.98% branches | 98.19% lines, 95.98% branches |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Scan shift, every chain | passes | passes, 16 chains | passes |
-| Four-state reset simulation | no control output unknown | passes on the RTL and the final netlist | passes |
-| Power at the bench's workload | (reported) | 102.9 mW, 79.7 mW of it in the macros, 1.17 mW leakage at TT | not compared |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | OPEN on IR drop |
+| Scan shift, every chain | passes | passes, 16 chains | passes, 16 chains |
+| Four-state reset simulation | no control output unknown | passes on the RTL and the final netlist | passes on the RTL and the final netlist |
+| Power at the bench's workload | (reported) | 102.9 mW, 79.7 mW of it in the macros, 1.17 mW leakage at TT | 102.9 mW, 79.7 mW in the macros, 1.17 mW leakage at TT |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed in S8) | SIGNOFF PASS (29 passed, frozen included) |
 
-The static drop maps of S3 (before the grid was redesigned) and of S5 are
-[doc/figures/ir_vss_s3.png](doc/figures/ir_vss_s3.png) and
-[doc/figures/ir_vss_s5.png](doc/figures/ir_vss_s5.png) for VSS, with the
-VDD maps beside them, on one colour scale (full red at 14 mV, 2% of 0.7 V).
-
-Closed: specification, interface and review documents (F1 to F4 fixed),
+Closed: specification, interface and review documents (F1 to F5 fixed),
 reference model, RTL at `SEGMENTS` = 128 with the power-up and bridge reset
 runs, constraints for both modes, the L die and its outline sizing, the
 floorplan and scan target check, the grid and its IR drop, placement, the
 clock tree with delay cells for hold, global and detailed routing, the ECO
-route at zero markers, threshold recovery with its setup margin, sign-off,
-the hand-off views, the integration notes, and CI
-(`make ci` passed on a clean clone of commit 872b72b in about 21 minutes).
+route at zero markers, threshold recovery with its setup margin, sign-off
+of release 1.0 and of the output driver ECO, the hand-off views of both and
+their read-back, the integration notes, and CI.
 
 Open and not attempted:
 
@@ -79,35 +77,40 @@ Open and not attempted:
 - The setup margin of 10 ps in the recovery stage covers the 4 ps by which
   sign-off timed S4 tighter than the flow's own session at one input port.
   The cause of that difference was not traced.
-- Hold at FF is +7.70 ps on the block alone. A top that times the block flat
+- Hold at FF is +7.71 ps on the block alone. A top that times the block flat
   with its own wiring may read it some picoseconds worse; no flat timing of a
   top has been run.
-- The views' read-back (`make views-readback`, runs/readback.rst) fails: the
-  LEF and the netlist agree with the database, and setup and hold arcs of
-  every Liberty view agree within 0.002 ps, but each view gives the late
-  clock-to-output of 6 to 11 outputs 2.0 to 8.7 ps shorter than the block
-  (worst `verdict_alarm[1]`, -6.1 ps at SS and -8.7 ps at FF), on outputs
-  driven across 50 to 111 um of wire. A top should add that margin at those
-  outputs (doc/integration.rst, section 11). The cause was not traced.
-- The read-back compares no figure for `scan_in[0:10]` and `scan_out[0:9]` in
-  mode `shift` on either side, and does not report it; sign-off times them.
-- The plain `*_resolved.sdc` copies take another `core_clk` reference register
-  than sign-off does, so their budgets start 0.1 to 1.1 ps earlier in mode
-  `func` and 3.1 to 4.9 ps later in mode `shift`; the committed SDCs with the
-  sign-off's SDC library are the reference.
+- Release 1.0's own views still fail their read-back on the late
+  clock-to-output (F5); they are kept only to rebuild that release. Release
+  1.1 is the one to integrate.
+- The views have no typical corner, so no plain SDC is written or checked at
+  TT, where sign-off also times the block.
+- The GDS is judged by sign-off's DRC and LVS only and is not read back on
+  its own.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`, cut from the database of run S5.
+Each release is named by its commit and by the run whose database it
+carries. The tags `v1.0` and `v1.1` name the same commits where they exist.
 
-| Item | Release 1.0 |
-|---|---|
-| Database | `6_final.odb` of run S5, `make signoff SIGNOFF_FLAGS=--record` from a clean clone, flow commit 4b6b21f |
-| Verdict | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels and faults not applicable; record written by the run), every own check passing |
-| Release commit | differs from 4b6b21f only in documents, run records, pictures and `runs/signoff.csv`, the figures that S5 recorded, so every stage of a clean clone keys as in S5 |
-| Release bars | `signoff run signoff/narok_tad.toml --release` passed on a clean clone of the release commit (run S7, `SIGNOFF PASS`, record 20 of 20), beside a `make signoff` with every own check passing; S6 did the same on commit d43e5fd |
-| Views | `make views` writes them from that database to `build/handoff/`: `6_final.gds`, `narok_tad.lef` (the L as OVERLAP), `6_final.v`, `narok_tad_slow.lib`, `narok_tad_fast.lib`, `narok_tad_shift_slow.lib`, `narok_tad_shift_fast.lib`, `narok_tad_slow.spef`, `narok_tad_fast.spef`, `narok_tad.sdc`, `narok_tad_shift.sdc`, `narok_tad_func_resolved.sdc`, `narok_tad_shift_resolved.sdc` and `vt_mix.rpt` |
-| Integration | [doc/integration.rst](doc/integration.rst), with the read-back of the views in [runs/readback.rst](runs/readback.rst) |
+| Item | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Commit | 10a3e62 | named after its release run S10 (runs/runs.rst, record 2.27) |
+| Database | `6_final.odb` of run S5 (flow commit 4b6b21f), rebuilt unchanged as S8 | the release 1.0 database with the output driver ECO of run E12 (`eco/output_drivers.tcl`) |
+| Verdict | SIGNOFF PASS (S5, S6, S7; S8 on a new machine), every own check passing | SIGNOFF PASS (S9) for the ECO and for the release 1.0 database it starts from, every own check passing on both |
+| Release bars | `signoff run signoff/narok_tad.toml --release` passed (S7) | `signoff run signoff/narok_tad_eco.toml --release` in run S10 |
+| Views | `make views`, in `build/handoff/` | `make eco-views`, in `build/handoff_eco/` |
+| View read-back | fails: late clock-to-output of 6 to 11 outputs 2.0 to 8.7 ps short (the cause of F5) | passes: LEF and netlist, four Liberty views (790 figures each, 0 beyond 2 ps), both SPEF files, four plain SDC files (1,720 budgets each against sign-off) |
+
+The views of each release are `6_final.gds`, `narok_tad.lef` (the L as
+OVERLAP), `6_final.v`, the Liberty of each mode at SS and FF
+(`narok_tad_slow.lib`, `narok_tad_fast.lib`, `narok_tad_shift_slow.lib`,
+`narok_tad_shift_fast.lib`), `narok_tad_slow.spef` and
+`narok_tad_fast.spef`, the mode SDCs `narok_tad.sdc` and
+`narok_tad_shift.sdc`, one plain SDC for each mode and corner with the
+budgets' reference pins written out (`narok_tad_MODE_CORNER_resolved.sdc`),
+and `vt_mix.rpt`. Chip integration is described in
+[doc/integration.rst](doc/integration.rst).
 
 ### RTL freeze
 
@@ -116,7 +119,8 @@ gives 39,276 standard cells of 5,405.3 um2, and the die was sized from it for
 52%. At 64 segments synthesis gave 38,706 cells, so the accepted range cannot
 reach the estimate of about 49,000; the measured count is the corrected
 planned size, and nothing is padded or cut. An RTL change needs a reason from
-a report, a review or a failing test, given in its commit message.
+a report, a review or a failing test, given in its commit message. The ECO of
+release 1.1 changes no RTL.
 
 One mutant survives: inverting one bit of lane 1's bin relabels that lane's
 bins consistently, and since entropy does not depend on bin labels no port can
@@ -140,34 +144,45 @@ It runs the model tests, the four-state reset simulation of the RTL
 floorplan and scan target check (`scripts/check_floorplan.tcl`), the Vt mix,
 the function group of sign-off (`signoff run signoff/narok_tad.toml --only
 lock,design,bench,coverage,mutants`, coverage and mutants included) and
-`signoff run --early` on the placed database. On a clean clone `make ci` took
-about 24 minutes at 8 threads.
+`signoff run --early` on the placed database. On a clean clone of commit bc2f373 with an
+empty build folder and an empty HOME, `.ci/run` passed in 15 minutes at 8
+threads.
 
 The whole build and sign-off is:
 
     make signoff
 
-It runs every stage to GDS and the hand-off views, then `signoff run
-signoff/narok_tad.toml` and the project's own checks: the floorplan and scan
-targets on the final database, insertion delay and skew (`make clock-tree`),
-the Vt mix, the four-state reset simulation of the RTL and of the final
-netlist, and the scan shift simulation through every chain of the final
-netlist. It fails when any of them fails. `make signoff
+It runs every stage of release 1.0 to GDS and its views, applies the output
+driver ECO to that database and writes the ECO's views, then judges both
+databases side by side: `signoff run signoff/narok_tad.toml` and
+`signoff run signoff/narok_tad_eco.toml`, each with the project's own
+checks (the floorplan and scan targets on the final database, insertion
+delay and skew with `make clock-tree`, the Vt mix, the four-state reset
+simulation of the RTL and of the final netlist, and the scan shift
+simulation through every chain), and for the ECO the read-back of its views
+(`make eco-views-readback`). It fails when any of them fails. `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`, the figures that
 sign-off's record check compares later runs with; the file is committed.
 
-The stages are `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`
-(port buffers and timing ECO on the routed database), `recover` (threshold
-recovery, the setup margin and fillers, by flavour swaps that keep every
-wire) and `finish` (fill, extraction, final report and GDS). A stage runs
-again only when the content of its inputs or of an earlier stage changes, so
-a new checkout reuses `build/`. `make views` writes the hand-off views to
-`build/handoff/`: GDS, the LEF abstract with the L as OVERLAP rectangles, the
-Liberty of each mode at SS and at FF (each written with only its corner
-loaded and without the SDC's driving cell), the final netlist, SPEF, the SDC
-of both modes, a plain copy of each mode's SDC with the port budgets'
-reference pins written out (`*_resolved.sdc`), and the Vt mix report. `make views-readback` reads them back
-into fresh sessions and times each Liberty view against the flat block.
+The stages of release 1.0 are `synth`, `floorplan`, `place`, `cts`, `grt`,
+`route`, `eco` (port buffers and timing ECO on the routed database),
+`recover` (threshold recovery, the setup margin and fillers, by flavour swaps
+that keep every wire) and `finish` (fill, extraction, final report and GDS).
+The ECO of release 1.1 adds `eco-drivers` (`eco/output_drivers.tcl` and
+`eco/timing.tcl` on the release 1.0 final database), `eco-finish` and
+`eco-views`, in the flow variant `output_drivers`. A stage runs again only
+when the content of its inputs or of an earlier stage changes, so a new
+checkout reuses `build/`. `make views` and `make eco-views` write the
+hand-off views to `build/handoff/` and `build/handoff_eco/`: GDS, the LEF
+abstract with the L as OVERLAP rectangles, the Liberty of each mode at SS
+and at FF (each written with only its corner loaded and without the SDC's
+driving cell), the final netlist, SPEF, the SDC of both modes, a plain copy
+of each mode's SDC for each corner with the port budgets' reference pins
+written out, and the Vt mix report. `make views-readback` (release 1.0) and
+`make eco-views-readback` read them back into fresh sessions, time each
+Liberty view against the flat block, read each SPEF onto the netlist and
+hold each plain SDC to sign-off's reference registers and budgets, and
+`make readback-cases` shows each of those checks failing on a bad input.
 `make power-sources` writes the IR feed points
 (`signoff/narok_tad.sources.toml`) from the floorplan, `make drop-map` draws
 the drop maps of the last sign-off run, and `make final-picture` and `make
@@ -182,7 +197,8 @@ layout-picture` draw the final layout. Builds go to `build/narok_tad/`.
 | `model/` | Bit-exact reference model, table and vector generators |
 | `tests/` | Model tests; `tests/cases/` holds vector cases written by `model/gen_vectors.py` |
 | `flow/` | Flow settings, constraints by mode and Tcl hooks by stage |
-| `scripts/` | Own checks (floorplan and scan targets, clock tree, Vt mix, hold cells by cause), outline sizing, IR feed points and drop maps, view outline and read-back, stage runner, pictures |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `scripts/` | Own checks (floorplan and scan targets, clock tree, Vt mix, hold cells by cause), outline sizing, IR feed points and drop maps, view outline and read-back, output arc trace, stage runner, pictures |
+| `eco/` | The output driver ECO of release 1.1 and its timing session |
+| `signoff/` | Sign-off configurations of release 1.0 and of the ECO, their shared settings, locked limits and open items |
 | `doc/` | Specification (`plan.rst`), interface, design review, integration notes |
 | `runs/` | Run table and records |
