@@ -7,13 +7,12 @@ and the scrubbing ASIC carries eight of them. It is delivered as one hardened
 ASAP7 block, ``narok_tad``, with its nine SRAM macros inside. These notes give
 what chip integration needs to place, connect, clock, power and test it.
 
-Every figure names the run that it comes from. The figures are those of run
-S5, the whole sign-off of commit 4b6b21f from a clean clone, and of the views
-that it wrote and read back from its final database, whose die is the L. S5
-gave SIGNOFF PASS and the project's own checks passed. The read-back of its
-Liberty views failed on the late clock-to-output of up to 11 outputs, which
-section 11.2 lists. The README states whether the delivered database is
-signed off.
+Every figure names the run that it comes from. The delivered block is
+release 1.1, the database of ECO run E12. E12 is the database of release 1.0
+with a driver placed at 19 outputs (section 2.4), and no other cell moved.
+The figures are those of run S9, the sign-off of that database with its own
+checks, and of the read-back R2 of its views (section 11.2). S9 gave SIGNOFF
+PASS. The README states whether the delivered database is signed off.
 
 
 1 Outline
@@ -63,8 +62,8 @@ exactly 3:2.
 The figures are kept in the following table, which the other sections name
 by symbol. The values are those of ``flow/outline.mk``, sized from the
 synthesis at RTL freeze for 52% utilisation, and they change only with that
-file. The final database of run S5 has exactly this die polygon and core L,
-as read from it with OpenROAD and as its floorplan check found.
+file. The database of E12 has exactly this die polygon and core L, as the
+floorplan check of S9 found.
 
 ============================  ======  ==================  ====================
 Figure                        Symbol  Formula             Value
@@ -81,14 +80,14 @@ Die box area                          W H                 20,407.3 um2
 Die area of the L             A_die   1.2 H^2             16,325.9 um2
 Core area of the L            A_core  A_L                 15,084.8 um2
 Utilisation at synthesis              cells / A_core      51.66%
-Utilisation in S5                     cells / A_core      58.08%
+Utilisation in E12                    cells / A_core      58.09%
 ============================  ======  ==================  ====================
 
-The utilisation of S5 counts 6,373.28 um2 of standard cells and 2,387.62 um2
-of macros, without fill and decap. Without the area that the scan flops add
-it is 54.68%.
+The utilisation of E12 counts 6,374.76 um2 of standard cells and 2,387.62
+um2 of macros, without fill and decap. Without the area that the scan flops
+add it is 54.69%. The output drivers add 1.48 um2 to release 1.0.
 
-The corners of the S5 database, in um and in the order of section 1.1, are
+The corners of the E12 database, in um and in the order of section 1.1, are
 given in the following table.
 
 ======  ====================  ====================
@@ -138,7 +137,7 @@ Every signal pin is a 0.024 x 0.084 um rectangle on its edge of the die,
 centred on a routing track. Pins on vertical edges use M4 and those on
 horizontal edges use M5. The pins of an edge are spread evenly along it in
 the order given in the following table, from its lower or left end, as the
-floorplan script places them. The span is that of the pin centres in the S5
+floorplan script places them. The span is that of the pin centres in the E12
 database, and the LEF gives every position.
 
 ==============  =====  ====  ===================  ==========================================
@@ -168,7 +167,7 @@ Left            M4     118   y 2.652 to           ``scan_in`` and ``scan_out`` o
 The bottom pins stand at about 1.08 um pitch about the middle of the die, and
 the step alternates between 1.056 and 1.104 um because each pin is moved to
 the nearest M5 track. The top edge, the right edge and the outer edges of the
-notch carry no signal pin. The supply pins are given in section 6. In S5 the
+notch carry no signal pin. The supply pins are given in section 6. In S9 the
 floorplan check found all 434 signal pins on their sides, and the read-back of
 section 11.2 found the LEF's 436 pins equal to the database's ports in
 direction, layer and shape.
@@ -201,14 +200,14 @@ data reaches the pin 400 ps after the clock edge reaches that register, and an
 output delay of 445 ps means that the steering stage needs the data 445 ps
 before the next such edge. The mean is the average over the block's registers
 of each register's arrival, midway between its early and late figure, with
-the macros left out. Sign-off measured it in run S5 as given in the following
+the macros left out. Sign-off measured it in run S9 as given in the following
 table, with the SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin.
 
 ==========  ========  ========  ========
 Clock       SS        TT        FF
 ==========  ========  ========  ========
-core_clk    365.4 ps  259.6 ps  199.6 ps
-apb_clk     108.7 ps  76.9 ps   59.1 ps
+core_clk    365.4 ps  259.5 ps  199.6 ps
+apb_clk     108.8 ps  77.0 ps   59.1 ps
 ==========  ========  ========  ========
 
 Sign-off reports the same figures for mode ``shift``. The registers behind
@@ -230,27 +229,69 @@ The Liberty views carry the block's port timing with nominal delays.
 ``write_timing_model`` leaves out the SDC's 5% timing derate, and it writes one
 clock-to-output table, which then serves early analysis as well as late. The
 read-back of section 11.2 measures how much more optimistic the view is than
-the block's own sign-off timing. The largest amounts in mode ``func`` of run
-S5 are given in the following table, with the port where each occurs. Mode
-``shift`` gave the same largest amounts at the same ports.
+the block's own sign-off timing. The largest amounts in mode ``func`` of the
+read-back R2 are given in the following table, with the port where each
+occurs. Mode ``shift`` gave the same largest amounts at the same ports.
 
 ============================  ========  ========  ==========================================
 Optimism of the view          SS        FF        Port, SS and FF
 ============================  ========  ========  ==========================================
-Input setup margin            30.7 ps   16.8 ps   ``apb_paddr[3]``, ``desc_valid``
-Input hold margin             26.8 ps   15.1 ps   ``desc_src_addr[72]``, ``scan_in[12]``
-Clock-to-output, late         35.0 ps   24.1 ps   ``verdict_alarm[1]``
-Clock-to-output, early        83.9 ps   41.5 ps   ``desc_ready``
+Input setup margin            31.1 ps   17.0 ps   ``desc_valid``
+Input hold margin             26.8 ps   14.9 ps   ``desc_src_addr[72]``, ``scan_in[12]``
+Clock-to-output, late         35.4 ps   19.9 ps   ``scan_out[11]``
+Clock-to-output, early        87.3 ps   41.6 ps   ``desc_ready``
 ============================  ========  ========  ==========================================
 
 The chip must keep these margins at the block's ports, or time the ports
 flat with the block's netlist and SPEF. The early figure matters most for
-hold in the parser, because ``desc_ready`` has an early path 57.9 ps shorter
-than its late one at SS (581.7 ps against 639.6 ps, nominal), which the single
+hold in the parser, because ``desc_ready`` has an early path 57.2 ps shorter
+than its late one at SS (625.6 ps against 682.7 ps, nominal), which the single
 table does not show.
 
 OpenSTA takes a block's internal clock latency out of its clock-to-output
 while its clocks are ideal, so the views must be timed with propagated clocks.
+
+2.4 Output drivers
+------------------
+
+Every output port is driven by a buffer whose output pin stands within 10 um
+of the port pin, measured between the pin centres along both axes (Narok-TAD
+Specification, section 14.4). The buffer is ``BUFx2_ASAP7_75t_R`` on the
+ports of 2 fF and 4 fF and ``BUFx4_ASAP7_75t_R`` on the 8 fF ``verdict_*``
+ports. A long wire from the logic runs inside the block ahead of that buffer,
+and the pin sees only the short wire after it.
+
+The rule exists for the timing views. A view written by the abstract step
+gives the wire after an output's last buffer as the pin's capacitance and
+drops its resistance. Trace T3 found this on ``verdict_alarm[1]`` of release
+1.0, whose buffer stood 78 um from the pin. Its wire of 9.675 fF gave 31.1 ps
+of RC delay at SS, while the view read its table at 8 + 9.675 fF and came out
+6.1 ps short at SS and 8.7 ps short at FF. ``desc_ready`` agreed within
+0.7 ps from 59 um, because its wire has less resistance (0.744 kohm in its
+pi model, against 1.980 kohm).
+
+Release 1.0 drove 19 outputs from farther than 10 um: ``apb_prdata[7]``,
+``[8]``, ``[11]``, ``[15]``, ``[16]``, ``[17]`` and ``[19]``,
+``desc_ready``, ``scan_out[3:7]``, ``scan_out[10:12]`` and
+``verdict_alarm[0:2]``. ECO run E12 placed a new driver at each, in sites
+held by fillers, moved no other cell, and routed the 38 nets of these ports
+again with no router marker. The drivers are given in the following table,
+with the distance from the pin of the old buffer and of the new driver.
+
+=======================  =======  ========  =================  ==========  ============
+Outputs                  Count    Old       Old distance       New driver  New distance
+=======================  =======  ========  =================  ==========  ============
+``apb_prdata``           7        BUFx2     13.5 to 25.2 um    BUFx2       2.5 to 2.7 um
+``desc_ready``           1        BUFx2     59.2 um            BUFx2       2.4 um
+``scan_out``             8        BUFx16f   101.7 to 111.2 um  BUFx2       2.5 to 2.6 um
+``verdict_alarm``        3        BUFx2     50.2 to 78.4 um    BUFx4       2.3 to 2.5 um
+=======================  =======  ========  =================  ==========  ============
+
+Every other output was already driven from 2.3 to 9.8 um. The new stage
+costs output setup slack. In S9, at SS in mode ``func``, ``desc_ready`` went
+from +117.8 ps in S8, the sign-off of release 1.0, to +77.0 ps, and
+``verdict_alarm[2]`` from +145.4 ps to +90.9 ps. The block's worst setup
+slack stayed at +11.1 ps, inside lane 1.
 
 
 3 Clocks
@@ -263,34 +304,33 @@ has no generated clock and drives no clock out.
 
 The insertion delay from each clock pin to the block's registers in mode
 ``func`` is given in the following table. The Liberty figures are the rising
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the S5 views, with an
-ideal edge at the pin and nominal delays. The mean arrival is the figure that
-the port budgets count from, measured by the S5 read-back with an ideal edge
-at the pin and the sign-off derates.
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the release 1.1
+views, with an ideal edge at the pin and nominal delays. The mean arrival is
+the figure that the port budgets count from, measured by the read-back R2
+with an ideal edge at the pin and the sign-off derates.
 
 ==========  ======  ============  ============  ============
 Clock       Corner  Liberty min   Liberty max   Mean arrival
 ==========  ======  ============  ============  ============
-core_clk    SS      245.0 ps      347.6 ps      307.1 ps
-core_clk    FF      145.8 ps      204.1 ps      178.3 ps
-apb_clk     SS      73.1 ps       82.5 ps       77.8 ps
-apb_clk     FF      43.4 ps       50.5 ps       47.0 ps
+core_clk    SS      244.9 ps      347.6 ps      307.1 ps
+core_clk    FF      145.7 ps      204.0 ps      178.2 ps
+apb_clk     SS      73.2 ps       82.7 ps       77.9 ps
+apb_clk     FF      43.5 ps       50.7 ps       47.1 ps
 ==========  ======  ============  ============  ============
 
-In mode ``shift`` the views give 265.1 to 330.3 ps on ``core_clk`` at SS and
-151.8 to 194.0 ps at FF, and the read-back measured a mean arrival of 311.0 ps
-at SS and 180.4 ps at FF. The ``apb_clk`` figures of ``shift`` equal those of
-``func``.
+The views of mode ``shift`` give the same figures, and R2 measured the same
+mean arrivals in that mode, because they are written from the mended Liberty
+of section 11.1.
 
 The parser's and the steering stage's clocks must be balanced to the mean
 arrival at the block's registers, with the pin's own arrival added, because
 the budgets of section 2.2 count from it. With an ideal edge at the
-``core_clk`` pin that is 307.1 ps at SS and 178.3 ps at FF. A driver on the
+``core_clk`` pin that is 307.1 ps at SS and 178.2 ps at FF. A driver on the
 clock pin adds its delay and slew to every figure. The sign-off SDC's
-``BUFx2_ASAP7_75t_R`` adds 58.3 ps at SS and 21.3 ps at FF on ``core_clk``
-(365.4 and 199.6 ps in section 2.2), and 30.9 and 12.1 ps on ``apb_clk``.
+``BUFx2_ASAP7_75t_R`` adds 58.3 ps at SS and 21.4 ps at FF on ``core_clk``
+(365.4 and 199.6 ps in section 2.2), and 30.9 and 12.0 ps on ``apb_clk``.
 
-The clock-tree check of S5 measured the arrivals at the clock pins of the
+The clock-tree check of S9 measured the arrivals at the clock pins of the
 block's registers with that driver in place, on the extracted parasitics. It
 takes the late arrival at SS and the early one at FF, as given in the
 following table.
@@ -298,15 +338,17 @@ following table.
 ==========  ======  =========  ========  ========  ========  ========
 Clock       Corner  Registers  Minimum   Mean      Maximum   Skew
 ==========  ======  =========  ========  ========  ========  ========
-core_clk    SS      6,959      342.0 ps  395.4 ps  428.5 ps  86.4 ps
-core_clk    FF      6,959      149.7 ps  176.5 ps  191.4 ps  41.7 ps
-apb_clk     SS      90         115.4 ps  118.1 ps  120.4 ps  5.0 ps
-apb_clk     FF      90         49.8 ps   51.5 ps   52.9 ps   3.1 ps
+core_clk    SS      6,959      341.9 ps  395.3 ps  428.5 ps  86.5 ps
+core_clk    FF      6,959      149.7 ps  176.5 ps  191.3 ps  41.6 ps
+apb_clk     SS      90         115.5 ps  118.2 ps  120.7 ps  5.2 ps
+apb_clk     FF      90         49.9 ps   51.5 ps   53.1 ps   3.2 ps
 ==========  ======  =========  ========  ========  ========  ========
 
 The limits are 500 ps of insertion delay, 111 ps of skew on ``core_clk`` and
 100 ps on ``apb_clk``. The 18 macro clock pins lead the registers that drive
-their inputs by 27.5 to 47.3 ps, within their range of 20 to 60 ps.
+their inputs by 27.5 to 47.3 ps, within their range of 20 to 60 ps. The
+output drivers of E12 stand on no clock net, and these figures differ from
+those of release 1.0 by 0.3 ps at most.
 
 
 4 Resets
@@ -343,10 +385,10 @@ The block is full scan with 16 chains from ``scan_in[15:0]`` to
 ``scan_en`` and ``test_mode`` high and both reset pins held high. In function
 ``scan_en`` and ``test_mode`` must be low, and the SDC of mode ``func`` holds
 them there. The scan flops have only an inverted output, so a chain may invert
-its data. The chains of run S5 are given in the following table. The lengths
-are those of the floorplan check on the final database, and the scan shift
-simulation of the final netlist found the same lengths and the output
-polarity.
+its data. The chains of E12 are given in the following table. The lengths
+are those of the floorplan check of S9 on the final database, and the scan
+shift simulation of S9 on the final netlist found the same lengths and the
+output polarity. The ECO changed no chain.
 
 ===================================  =========  ==================  ==========
 Chains                               Clock      Length              Output
@@ -370,8 +412,8 @@ are not scanned.
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M7
 straps, which run vertically, 0.544 um wide, with a pitch of 5.4 um for each
 net and ``VSS`` 2.7 um to the left of ``VDD``. The first ``VSS`` strap is
-centred at x = 3.510 um and the first ``VDD`` strap at x = 6.210 um. The S5
-database has 31 ``VDD`` and 32 ``VSS`` straps. The 19 of each net left of the
+centred at x = 3.510 um and the first ``VDD`` strap at x = 6.210 um. The E12
+database has 31 ``VDD`` and 32 ``VSS`` straps, those of release 1.0. The 19 of each net left of the
 notch run over the core's height, from y = 2.151 to 114.489 um. The 12
 ``VDD`` and 13 ``VSS`` straps right of the notch's left edge end at
 y = 58.248 um, below the notch. Nothing of the block is drawn on M8 or M9.
@@ -382,7 +424,7 @@ y = 58.248 um, below the notch. Nothing of the block is drawn on M8 or M9.
 The block's IR analysis assumes that the chip's M8 straps run horizontally
 across the block, one of each net every 20 um, ``VDD`` at 10 um above the die's
 lower edge and ``VSS`` half a pitch above it, with vias down to the M7 straps
-of the same net at every crossing. On the S5 straps that gives 150 feed
+of the same net at every crossing. On these straps that gives 150 feed
 points for ``VDD`` and 121 for ``VSS``. The chip must keep to that pitch or
 closer.
 
@@ -392,11 +434,11 @@ drop in the chip's grid above M8 adds to it, so the chip's own share must be
 what is left of its budget. The requirements give 3 mW for each count macro
 and 2 mW for each state macro, 24 mW for the nine. Sign-off adds these figures
 to the power that each macro's Liberty already gives, about 6.19 mW, so its
-analysis runs with 79.7 mW of macro power, which is stricter. The figures of run S5
-are given in the following table.
+analysis runs with 79.7 mW of macro power, which is stricter. The figures of
+run S9 are given in the following table.
 
 =========================  =====================================================
-Figure                     Run S5
+Figure                     Run S9
 =========================  =====================================================
 Power, workload            102.9 mW at TT, 1.17 mW of it leakage
 Macro power in the IR run  79.7 mW for the nine macros
@@ -415,16 +457,17 @@ count macros of lane 2 in the lower band.
 =======================
 
 The mix is counted over the placed standard cells, without fill, decap and
-tap cells and without the macros. The mix of the S5 database, from
-``vt_mix.rpt``, is given in the following table.
+tap cells and without the macros. The mix of the E12 database, from
+``vt_mix.rpt`` and the check of S9, is given in the following table. The 19
+output drivers are RVT cells.
 
 =======  ======  ======  ===============
 Flavour  Cells   Share   Limit
 =======  ======  ======  ===============
 SLVT     304     0.74%   at most 32%
 LVT      1,235   3.02%
-RVT      39,390  96.24%  at least 35%
-Total    40,929
+RVT      39,409  96.24%  at least 35%
+Total    40,948
 =======  ======  ======  ===============
 
 
@@ -435,7 +478,7 @@ The LEF obstructs M1 to M7 and the threshold implant layers over the whole
 L, so no cell or wire of the chip enters it. M8 and M9 stay free for the
 chip's power straps of section 6.2, and the requirements leave those layers to
 chip power alone. The notch holds no metal of the block, so the parser can
-use every layer there. The floorplan check of S5 found no instance, row, pin,
+use every layer there. The floorplan check of S9 found no instance, row, pin,
 special wire or signal wire in the notch or its margin. No cell of the block
 stands in the margin m along the die's edges, so the chip's cells may abut the
 die, but the pins in that margin must be reached from outside on their own
@@ -447,7 +490,7 @@ layer, M4 on vertical edges and M5 on horizontal ones.
 
 The block holds six ``fakeregfile_128x64`` and three ``fakeregfile_64x64`` of
 the ASAP7 platform, three for each lane, with a halo of 2 um, inside the
-block's obstructions. Their places in the S5 database are given in the
+block's obstructions. Their places in the E12 database are given in the
 following table, as the lower left corner in um.
 
 ====================================  ======================  ======  ==================
@@ -475,7 +518,7 @@ both macros.
 
 The macros' Liberty is typical only, and the platform gives them no layout.
 The figures that rest on them are therefore estimates, as listed below. This
-still holds for run S5, whose sign-off reports the macros' power and the IR
+still holds for run S9, whose sign-off reports the macros' power and the IR
 drop as estimates and treats both macros as black boxes in DRC and LVS.
 
 - Setup and hold at the macros' pins at SS and FF, which use the typical view
@@ -495,37 +538,47 @@ clock pins out, so these figures are not estimates.
 11.1 Views
 ----------
 
-``make views`` writes the views to ``build/handoff/`` from the final
-database that sign-off judges, and nothing is rebuilt after it. They are
-listed in the following table.
+``make eco-views`` writes the views of release 1.1 to ``build/handoff_eco/``
+from the database of E12, which sign-off judges, and nothing is rebuilt
+after it. They are listed in the following table.
 
-==================================  ==================================================
-File                                Content
-==================================  ==================================================
-``6_final.gds``                     Layout of the block, macros as empty cells
-``narok_tad.lef``                   Abstract with the L outline of section 1.3, pins,
-                                    obstructions and the M7 supply pins
-``narok_tad_slow.lib``,             Timing views of mode ``func`` at SS and FF
+==========================================  ==================================================
+File                                        Content
+==========================================  ==================================================
+``6_final.gds``                             Layout of the block, macros as empty cells
+``narok_tad.lef``                           Abstract with the L outline of section 1.3, pins,
+                                            obstructions and the M7 supply pins
+``narok_tad_slow.lib``,                     Timing views of mode ``func`` at SS and FF
 ``narok_tad_fast.lib``
-``narok_tad_shift_slow.lib``,       Timing views of mode ``shift`` at SS and FF
+``narok_tad_shift_slow.lib``,               Timing views of mode ``shift`` at SS and FF
 ``narok_tad_shift_fast.lib``
-``6_final.v``                       Final netlist, with scan
-``narok_tad_slow.spef``,            Parasitics of the final layout
+``6_final.v``                               Final netlist, with scan
+``narok_tad_slow.spef``,                    Parasitics of the final layout
 ``narok_tad_fast.spef``
-``narok_tad.sdc``,                  Constraints of the modes ``func`` and ``shift``,
-``narok_tad_shift.sdc``             which source the sign-off's SDC library
-``narok_tad_func_resolved.sdc``,    The same constraints as plain SDC from
-``narok_tad_shift_resolved.sdc``    ``write_sdc``, with each budget's reference pin
-                                    written out
-``vt_mix.rpt``                      Threshold mix, with its counting rule and limits
-==================================  ==================================================
+``narok_tad.sdc``,                          Constraints of the modes ``func`` and ``shift``,
+``narok_tad_shift.sdc``                     which source the sign-off's SDC library
+``narok_tad_func_slow_resolved.sdc``,       The same constraints as plain SDC from
+``narok_tad_func_fast_resolved.sdc``,       ``write_sdc``, one file for each mode and corner,
+``narok_tad_shift_slow_resolved.sdc``,      with each budget's reference pin written out
+``narok_tad_shift_fast_resolved.sdc``
+``vt_mix.rpt``                              Threshold mix, with its counting rule and limits
+==========================================  ==================================================
 
 Each timing view is written by the flow's abstract step in a session of its
 own, with only its corner loaded, because with both loaded the fast view gets
 the slow corner's clock-to-output. It is written from a copy of its mode's SDC
 without ``set_driving_cell``, because ``write_timing_model`` counts the clock
-pin's driving cell into every arc. In S5 that cell adds 58.3 ps to the mean
-``core_clk`` arrival at SS (section 3).
+pin's driving cell into every arc. In S9 that cell adds 58.3 ps to the
+mean ``core_clk`` arrival at SS (section 3).
+
+The views of mode ``shift`` are written from copies of the kit's Liberty in
+which the clock gate's open falling arc is mended. The kit's clock gates give
+CLK to GCLK a default arc for both edges and two falling arcs with
+conditions. Mode ``shift`` holds SE at 1, which makes the condition
+``(ENA) + (!ENA * SE)`` true, and OpenSTA then disables the default arc, so
+no rising edge passes a gate. The copies drop that condition, as sign-off
+does. Without it the ``shift`` views of release 1.0 gave no arc for the 21
+scan ports whose chains begin or end behind a clock gate.
 
 ASAP7 has one extraction rule set, so the two SPEF files are both the flow's
 own extraction of the final database, under the name of each corner, and are
@@ -534,54 +587,30 @@ identical.
 ``narok_tad.sdc`` and ``narok_tad_shift.sdc`` source the sign-off's SDC
 library, which provides ``at_mean_arrival``. For a tool that lacks that
 library the resolved files hold the same constraints with the choice already
-made. Each is written by ``write_sdc`` in an OpenROAD session that reads the
-final database, the slow SPEF and the mode's SDC with the tree built. Every
-value is a number, and each port budget names its reference pin, as given in
-the following table for S5.
+made. Sign-off chooses the register nearest the mean arrival in a session of
+one mode and one corner, so each resolved file is written by ``write_sdc`` in
+an OpenROAD session of its mode and corner alone, which reads the final
+database, that corner's SPEF, the mended Liberty and the mode's SDC with the
+tree built. Every value is a number, and each port budget names its
+reference pin. The reference registers of S9 are given in the following
+table, with the arrival at their clock pins. The two modes have the same
+registers.
 
-==========  =========  =================================================
-Mode        Clock      Reference pin of the port budgets
-==========  =========  =================================================
-``func``    core_clk   ``u_ingress/slot_dst_addr[62]$_DFF_P_/CLK``
-``shift``   core_clk   ``u_core_regs/core_active$_DFF_P_/CLK``
-both        apb_clk    ``u_apb_slave/request_write_data[9]$_DFFE_PP_/CLK``
-==========  =========  =================================================
+======  ========  ==========================================================  ========
+Corner  Clock     Reference pin of the port budgets                           Arrival
+======  ========  ==========================================================  ========
+SS      core_clk  ``u_lane0/u_state_update/e3_memory_sum[9]$_DFF_P_/CLK``     365.4 ps
+SS      apb_clk   ``u_apb_slave/request_write_data[9]$_DFFE_PP_/CLK``         108.8 ps
+FF      core_clk  ``u_hash/_3324_/CLK``                                       199.6 ps
+FF      apb_clk   ``u_apb_slave/prdata[7]$_SDFF_PN0_/CLK``                    59.1 ps
+======  ========  ==========================================================  ========
 
 The resolved files keep the clocks, uncertainties, derates, case analysis,
-driving cells, loads and exceptions of their mode. The session fails when a
+driving cells, loads and exceptions of their mode. The writer fails when a
 file still names the library's procedures or holds no budget with a
-reference pin. The read-back of section 11.2 does not time them.
-
-The ``core_clk`` register of the resolved files is not the one that sign-off
-chose. Sign-off referred the ``core_clk`` budgets of both modes to
-``u_lane1/u_clear_queue/entry_mask[1][11]$_SDFFCE_PN0P_/CLK``. The arrivals
-at the three registers were measured on the S5 database in an OpenROAD
-session with both corners, both SPEF files and the mode SDC, midway between
-early and late, as given in the following table.
-
-============================================  ========  ========
-Reference register of ``core_clk``            SS        FF
-============================================  ========  ========
-Mean over the registers, mode ``func``        365.4 ps  199.6 ps
-``u_lane1/u_clear_queue/entry_mask[1][11]``   365.4 ps  199.3 ps
-(sign-off, both modes)
-``u_ingress/slot_dst_addr[62]``               365.3 ps  198.2 ps
-(resolved, ``func``)
-``u_core_regs/core_active``                   370.3 ps  202.4 ps
-(resolved, ``shift``)
-============================================  ========  ========
-
-With the resolved ``func`` file the budgets therefore count from an edge
-0.1 ps earlier at SS and 1.1 ps earlier at FF than in sign-off. Sign-off's
-register is within 0.3 ps of the mean at both corners and the writer's is
-1.4 ps off at FF, so the writer's session did not see the FF arrivals that
-were measured here. The cause was not traced. With the resolved ``shift``
-file the budgets count from an edge 4.9 ps later at SS and 3.1 ps later at
-FF. With the ``shift`` SDC read, the mean covers only 1,912 of the 6,959
-registers and comes to 370.3 ps at SS, where sign-off gives 365.4 ps for
-that mode, and the writer's register stands at that mean. A chip that
-times with a resolved file sees its budgets moved by these amounts, and can
-name sign-off's register as the reference pin instead.
+reference pin, and the read-back of section 11.2 holds each file to the
+registers and budgets of sign-off. No view or resolved file is written at
+TT.
 
 The LEF is the flow's ``write_abstract_lef`` output with three changes made by
 ``scripts/abstract_outline.tcl`` from the database's die polygon. With a
@@ -591,10 +620,19 @@ block occupies, clips the obstructions to the L, and adds the ``OVERLAP``
 rectangles. It fails when a signal pin is not on an edge of the outline or
 not on that edge's layer.
 
+``make views`` still writes the views of release 1.0 to ``build/handoff/``
+from its database, which run S8 rebuilt from an empty build folder and
+signed off with the figures of S5. They are written by the same recipe and
+differ from those of release 1.1 only by the output drivers of section 2.4.
+The copy that S8 wrote predates the mended ``shift`` views and the four
+resolved files. The views stage is keyed by the content of its scripts, so
+the next ``make views`` or ``make signoff`` writes it again, as run S10 did.
+
 11.2 Read-back
 --------------
 
-``make views-readback`` reads the views back and fails on any load error or
+``make eco-views-readback`` reads the views of release 1.1 back against the
+database of E12 and the sign-off run S9, and fails on any load error or
 difference. The LEF is read into a fresh OpenROAD session with the
 platform's LEFs, and its macro's size, outline, obstructions and pins are
 compared with the database's die polygon and ports. The netlist is linked
@@ -602,65 +640,39 @@ there, and its instances and ports are compared with the database. Each
 Liberty view is read into OpenSTA in a wrapper and timed against the flat
 block at its corner, with the SDC copy that it was written from. Setup and
 hold margins and the late clock-to-output must agree with the block's nominal
-figures within 2 ps. The outcome on the views of S5 is given in the
-following table.
+figures within 2 ps, and a port without a figure on either side must be held
+constant by the mode or read by no cell. Each SPEF is read onto the netlist
+in OpenSTA, and every net with a load must be annotated. Each resolved SDC
+is read as plain SDC into a session of its corner, and its reference
+registers and budgets must equal those of S9 within 2 ps. The outcome of
+this read-back, run R2, is given in the following table.
 
 ============================  =======================================================
-Check                         Outcome on the views of S5
+Check                         Outcome on the views of release 1.1 (R2)
 ============================  =======================================================
 LEF and netlist               Pass. 436 pins match the ports, the L loads as two
                               ``OVERLAP`` rectangles of 16,325.9 um2, equal to the
                               die polygon, obstructions stand on M1 to M7 and the
-                              six implant layers only, and 40,938 instances with
+                              six implant layers only, and 40,957 instances with
                               9 macros and 434 ports link
-``func`` at SS                Fail. Setup and hold agree within 0.001 ps on 364
-                              figures each. 10 of 62 late clock-to-output figures
-                              are 2.0 to 6.1 ps short
-``func`` at FF                Fail. Setup and hold agree within 0.002 ps on 364
-                              figures each. 11 of 62 late clock-to-output figures
-                              are 2.0 to 8.7 ps short
-``shift`` at SS and FF        Fail. Setup and hold agree within 0.001 ps on 353
-                              figures each. 6 of 52 late clock-to-output figures
-                              are 2.4 to 6.1 ps short at SS and 2.6 to 8.7 ps at FF
+``func`` at SS and FF         Pass. 364 setup and 364 hold figures within 0.001 ps,
+                              62 late clock-to-output figures within 0.8 ps
+``shift`` at SS and FF        Pass. The same counts and differences as ``func``
+SPEF, SS and FF               Pass. 41,305 of 41,305 nets with a load annotated,
+                              no message from the reader
+Resolved SDC, four files      Pass. The reference registers of section 11.1, and
+                              1,720 budgets in each file within 0.001 ps
 ============================  =======================================================
+
+The largest difference of a late clock-to-output is 0.8 ps, at
+``apb_prdata[5]``, which has no new driver. The 11 outputs whose figures were
+2.0 to 8.7 ps short in the views of release 1.0 now agree within that
+figure. In mode ``shift`` every scan port is now compared as well.
 
 Not every port was compared. The block has no timed path from
 ``apb_paddr[1:0]``, which the netlist does not read, and none from
 ``scan_en``, ``test_mode`` or, in mode ``shift``, the resets, which the SDC
-holds constant. In mode ``shift`` the flat session also found no path from
-``scan_in[0:10]`` or to ``scan_out[0:9]``, and the view gave none either, so
-these 21 scan ports were not compared in that mode and the check did not flag
-them. Sign-off does time them in ``shift``.
-
-The short figures are listed in the following table as the view's late
-clock-to-output less the block's nominal one, in mode ``func``, and a figure
-that stays within the 2 ps is marked so. Mode ``shift`` gave the same
-differences on ``scan_out[10]`` to ``[12]`` and ``verdict_alarm[0:2]``, and
-did not compare ``scan_out[3]`` to ``[7]``.
-
-=====================  =========  =========  ===============================
-Output                 SS         FF         Driver, distance to the pin
-=====================  =========  =========  ===============================
-``verdict_alarm[0]``   -4.3 ps    -5.4 ps    BUFx2, 52.7 um
-``verdict_alarm[1]``   -6.1 ps    -8.7 ps    BUFx2, 78.5 um
-``verdict_alarm[2]``   -3.2 ps    -2.6 ps    BUFx2, 50.3 um
-``scan_out[3]``        -2.0 ps    -2.3 ps    BUFx16f, 102.7 um
-``scan_out[4]``        -2.1 ps    -2.3 ps    BUFx16f, 109.9 um
-``scan_out[5]``        -2.0 ps    -2.2 ps    BUFx16f, 100.9 um
-``scan_out[6]``        within     -2.0 ps    BUFx16f, 110.1 um
-``scan_out[7]``        -3.6 ps    -3.9 ps    BUFx16f, 109.1 um
-``scan_out[10]``       -4.1 ps    -4.3 ps    BUFx16f, 109.2 um
-``scan_out[11]``       -2.4 ps    -2.7 ps    BUFx16f, 108.5 um
-``scan_out[12]``       -4.2 ps    -4.5 ps    BUFx16f, 110.6 um
-=====================  =========  =========  ===============================
-
-The distance is the Manhattan distance in the S5 database from the driving
-cell's origin to the pin. Every one of these outputs is driven across a long
-wire inside the block, 9.7 fF in all on the net of ``verdict_alarm[1]``. The
-view's table over load does not follow that wire's delay, so it is optimistic
-by up to 8.7 ps, which the late row of section 2.3 includes. Outputs whose
-driver stands at the pin agree, such as ``verdict_valid`` (2.4 um, 0.5 ps)
-and ``scan_out[0]`` (2.4 um, 0.1 ps). Distance alone does not decide it,
-because ``desc_ready``, driven from 59.5 um, agrees within 0.7 ps. The check
-stays at 2 ps and fails on these outputs until their drivers are placed at
-the pins.
+holds constant. In mode ``func`` the raw resets are timed only by their
+maximum delays, which the check leaves out. The early clock-to-output is
+reported as optimism only (section 2.3), and the GDS is judged by the DRC
+and LVS of sign-off.

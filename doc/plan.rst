@@ -613,18 +613,18 @@ late arrival and at FF for the early one. Skew is taken over the register clock
 pins of one clock. The clock gates sit nearer the root and are left out, and
 the macro pins are held to their lead instead.
 
-=====================================  ==========  =========================================
-Figure                                 Limit       Reason
-=====================================  ==========  =========================================
-Insertion delay, late, each clock      500 ps      keeps the top's balancing of eight
-                                                   engines within one tree of buffers
-Register skew, ``core_clk``            111 ps      one eighth of the period, taken from every
-                                                   path between far leaves
-Register skew, ``apb_clk``             100 ps      the APB logic is small, and the figure
-                                                   only bounds its hold repair
-Macro clock lead                       20 to 60 ps the 40 ps of section 14.2, with 20 ps of
-                                                   placement tolerance
-=====================================  ==========  =========================================
+=====================================  ===========  =========================================
+Figure                                 Limit        Reason
+=====================================  ===========  =========================================
+Insertion delay, late, each clock      500 ps       keeps the top's balancing of eight
+                                                    engines within one tree of buffers
+Register skew, ``core_clk``            111 ps       one eighth of the period, taken from every
+                                                    path between far leaves
+Register skew, ``apb_clk``             100 ps       the APB logic is small, and the figure
+                                                    only bounds its hold repair
+Macro clock lead                       20 to 60 ps  the 40 ps of section 14.2, with 20 ps of
+                                                    placement tolerance
+=====================================  ===========  =========================================
 
 The script ``scripts/clock_tree.tcl`` measures these figures on the extracted
 final database (``make clock-tree``).
@@ -1077,10 +1077,16 @@ the input register to the load of the verdict register and must be at most 16.
 The accepted rate must be at least 0.999 of one per cycle, less four cycles per
 closed window.
 
-One sign-off configuration holds the block to the locked limits. The project's
-own scripts cover a scan shift simulation through every chain, a four-state
-Icarus simulation in which no control output is unknown after reset, the
-utilisation over the L, the clock skew and insertion delay, and the Vt mix.
+Two sign-off configurations hold the block to the locked limits: one for the
+release 1.0 database, and one for the output driver ECO of section 14.4,
+whose frozen start is that database and whose targets allow one added cell
+for each output driven from beyond the reach and two rerouted nets for each,
+with no start cell moved, resized or removed. The project's own scripts
+cover, on each database, a scan shift simulation through every chain, a
+four-state Icarus simulation in which no control output is unknown after
+reset, the utilisation over the L, the clock skew and insertion delay, and
+the Vt mix. The ECO's views are read back against its database and its
+sign-off run, and every figure must agree within 2 ps.
 
 
 18 RTL freeze

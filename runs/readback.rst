@@ -1,56 +1,53 @@
-=============================
-Narok-TAD View Read-back, S5
-=============================
+============================
+Narok-TAD View Read-back, R2
+============================
 
-The hand-off views of run S5 were read back against the final database that
-they were written from. S5 is ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean clone at commit 4b6b21f, which gave SIGNOFF PASS. The read-back is
-``make do-views-readback`` in that clone, on its ``build/handoff/`` and its
-final database, with nothing rebuilt. The LEF and the netlist passed. All four
-Liberty views failed, on the late clock-to-output of 6 to 11 outputs each.
+R2 is the read-back of the views of release 1.1, written by
+``make eco-views`` from the database of ECO run E12 into
+``build/handoff_eco/``. ``make eco-views-readback`` read them back against
+that database and its sign-off run S9, with nothing rebuilt, as part of
+``make signoff-eco``. All checks passed. The 11 outputs whose late
+clock-to-output fell 2.0 to 8.7 ps short in the views of release 1.0 now
+agree within 0.8 ps, and the ``shift`` views carry every scan port.
+
+The read-back R1 of the views of release 1.0 came first and is recorded in
+section 4. It found the cause of the missing scan-port figures of mode
+``shift`` and the wrong reference registers of the resolved SDC, and both
+were mended before E12's views were written.
 
 
-1 What was read
-===============
+1 What was run
+==============
 
-The database was recorded first, in an OpenROAD session that read
-``6_final.odb`` and wrote its die polygon, ports and instance counts::
+The read-back records the database's die polygon, ports and instance counts
+in an OpenROAD session, then runs the checks given in the following table.
+Every check runs, and the target fails when any of them finds a load error
+or a difference.
 
-    readback_physical: recorded 436 ports, 40938 logic instances and 9 macros of
-      build/narok_tad/results/asap7/narok_tad/base/6_final.odb
+==============================  ======================================================
+Target                          Check
+==============================  ======================================================
+``readback-lef``                LEF abstract and netlist, read with the platform's
+                                LEFs, against the database's die, ports and counts
+``readback-MODE-CORNER``        Liberty view, timed in OpenSTA as the only cell of a
+                                wrapper, against the flat block at its corner. Setup,
+                                hold and late clock-to-output within 2 ps, no figure
+                                on one side only, and every port without a figure
+                                held constant by the mode or read by no cell
+``readback-spef-CORNER``        SPEF read onto ``6_final.v`` in OpenSTA, every net
+                                with a load annotated and no message from the reader
+``readback-sdc-MODE-CORNER``    Resolved SDC read as plain SDC into a session of its
+                                corner, with sign-off's reference register for each
+                                clock and each budget's edge plus delay within 2 ps
+                                of sign-off's
+==============================  ======================================================
 
-The views were then read into the tools listed in the following table.
-
-=================================  ==================================================
-View                               Read into
-=================================  ==================================================
-``narok_tad.lef``                  A fresh OpenROAD session, after the platform's
-                                   technology LEF (a copy with its ``OVERLAP`` layer
-                                   defined), the R, SL and L cell LEFs and the two
-                                   macro LEFs
-``6_final.v``                      The same session, linked as ``narok_tad``
-``narok_tad_slow.lib``,            OpenSTA, as the only cell of a wrapper module,
-``narok_tad_fast.lib``             against the flat block's port timing of mode
-                                   ``func`` at SS and FF
-``narok_tad_shift_slow.lib``,      The same, against mode ``shift`` at SS and FF
-``narok_tad_shift_fast.lib``
-=================================  ==================================================
-
-The flat block's figures come from a flow session for each mode and corner,
-which loads the final database with only that corner, the SDC copy that the
-view was written from (without ``set_driving_cell``), and that corner's SPEF.
-Its clocks propagate from an ideal edge at the pin. It measures each port's
-setup and hold margin and its early and late clock-to-output, once with the
-sign-off derates and once nominal. The OpenSTA session gives the wrapper the
-flat session's output loads and propagated clocks, and times every input
-from 0 and every output to 0 for each clock in turn.
-
-The checks are those of ``scripts/readback_physical.tcl`` and
-``scripts/readback_model.tcl``. The LEF must match the die's size and L, stand
-on no layer above the block's top pin layer, and carry every port with its
-direction, layer and shape. The netlist must link with the database's count of
-logic instances and macros. The view's setup margin, hold margin and late
-clock-to-output must equal the nominal flat figures within 2 ps.
+The flat sessions load the final database with one corner, that corner's
+SPEF and the SDC copy that the view was written from, and read the kit's
+Liberty with the clock gate's open falling arc mended as sign-off reads it
+(section 4.1). The reference registers and budgets of sign-off come from the
+``reference`` rows of ``timing/MODE/CORNER/sta.tsv`` and from
+``effective.sdc`` in the sign-off run's folder.
 
 
 2 Outcome
@@ -58,180 +55,308 @@ clock-to-output must equal the nominal flat figures within 2 ps.
 
 The outcome of each check is given in the following table.
 
-=======================  =======  ======================================================
-Check                    Result   Figures
-=======================  =======  ======================================================
-LEF and netlist          Pass     436 pins equal to the ports, 2 ``OVERLAP`` rectangles
-                                  of 16,325.9 um2, 40,938 instances and 9 macros linked
-``func`` at SS           Fail     364 setup and 364 hold figures within 0.001 ps, 10 of
-                                  62 late clock-to-output figures 2.0 to 6.1 ps short
-``func`` at FF           Fail     364 setup and 364 hold figures within 0.002 ps, 11 of
-                                  62 late clock-to-output figures 2.0 to 8.7 ps short
-``shift`` at SS          Fail     353 setup and 353 hold figures within 0.001 ps, 6 of
-                                  52 late clock-to-output figures 2.4 to 6.1 ps short
-``shift`` at FF          Fail     353 setup and 353 hold figures within 0.001 ps, 6 of
-                                  52 late clock-to-output figures 2.6 to 8.7 ps short
-=======================  =======  ======================================================
+=========================  =======  ================================================
+Check                      Result   Figures
+=========================  =======  ================================================
+LEF and netlist            Pass     436 pins, 2 ``OVERLAP`` rectangles of
+                                    16,325.9 um2, 40,957 instances and 9 macros
+                                    linked
+``func`` at SS             Pass     364 setup and 364 hold within 0.001 ps, 62
+                                    late clock-to-output within 0.803 ps
+``func`` at FF             Pass     364 setup and 364 hold within 0.001 ps, 62
+                                    late clock-to-output within 0.784 ps
+``shift`` at SS            Pass     The same counts and largest differences as
+                                    ``func`` at SS
+``shift`` at FF            Pass     The same counts and largest differences as
+                                    ``func`` at FF
+SPEF, SS and FF            Pass     41,305 of 41,305 nets with a load annotated,
+                                    0 reader messages
+Resolved SDC, four files   Pass     S9's reference registers, 1,720 budgets each
+                                    within 0.001 ps
+=========================  =======  ================================================
 
 The LEF session reported::
 
     Macro narok_tad: 174.960 x 116.640 um, OVERLAP 2 rectangles over 16325.9 um2 (die polygon 16325.9 um2)
     Obstruction rectangles by layer: LVTN 2 LVTP 2 RVTN 2 RVTP 2 SLVTN 2 SLVTP 2 M1 2 M2 2 M3 2 M4 2 M5 2 M6 2 M7 2
     Pins: 436, matching the database's ports in direction, layer and shape
-    Netlist: 40938 instances linked, 9 macros, 434 ports
+    Netlist: 40957 instances linked, 9 macros, 434 ports
     readback_physical: PASS
 
-It also printed 177 warnings ORD-2011 that a LEF master has no Liberty cell.
-The session times nothing, so they bear on no check.
-
-In mode ``func`` the two raw resets were not compared, because their only
-paths are the maximum delays of their synchronisers. No port had a figure on
-one side only.
-
-A port with no figure on either side is passed over without a word. The
-figure files of the flat sessions show which ports that hit, as given in the
-following table.
-
-=====================================  ==========  ==================================
-Ports without a figure                 Mode        Reason
-=====================================  ==========  ==================================
-``apb_paddr[1:0]``                     both        not read by the netlist
-``scan_en``, ``test_mode``             both        held constant by the SDC
-``core_rst_n``, ``apb_rst_n``          ``shift``   held constant by the SDC
-``scan_in[0:10]``, ``scan_out[0:9]``   ``shift``   no path found, cause not traced
-=====================================  ==========  ==================================
-
-The last row is a gap in the check. Sign-off times those ports in mode
-``shift``, for example::
-
-    slack  max  output setup  1  7.775839  scan_out[0]  u_lane1/u_count_update/u_word[96]$_DFF_P_/QN
-    slack  max  setup  0  7.580689  u_lane2/u_log2/sum_e2[23]$_DFF_P_/SI  scan_in[5]
-
-but the flat session found no path for them and the view gave none either,
-so 21 scan ports went uncompared in that mode and the check did not report
-them.
-
-
-3 Differences
-=============
-
-Every difference is on the late clock-to-output, and the view is always the
-shorter. The SS view of mode ``func`` reported::
+and the SS view of mode ``func``::
 
     figure  compared   largest diff  at                                  optimism over  at
-    setup        364          0.001  apb_paddr[8] (setup apb_clk)               30.655  apb_paddr[3] (setup apb_clk)
-    hold         364          0.001  desc_dst_addr[17] (hold core_clk)          26.821  desc_src_addr[72] (hold core_clk)
-    late          62          6.129  verdict_alarm[1] (late core_clk)           34.983  verdict_alarm[1] (late core_clk)
-    early        not              -  -                                          83.908  desc_ready (early core_clk)
-    Beyond the tolerance: 10
+    setup        364          0.001  apb_penable (setup apb_clk)                31.071  desc_valid (setup core_clk)
+    hold         364          0.001  apb_paddr[6] (hold apb_clk)                 26.82  desc_src_addr[72] (hold core_clk)
+    late          62          0.803  apb_prdata[5] (late apb_clk)               35.359  scan_out[11] (late core_clk)
+    early        not              -  -                                           87.28  desc_ready (early core_clk)
+    ...
+    Without a figure on either side: 4, 2 held constant, 2 read by no cell, 0 neither
+    Beyond the tolerance: 0
+    readback_model: PASS 790 figures compared, 0 beyond 2.0 ps, 0 on one side only, 0 ports without a figure on either side
+
+In mode ``shift`` the flat session now times ``scan_in[0:10]`` and
+``scan_out[0:9]``, and the view carries them::
+
+    port                 figure            nominal   sign-off       view
+    scan_in[0]           setup core_clk   -140.754   -118.148   -140.754
+    scan_out[0]          late core_clk     500.807    525.848     500.67
+
+The ports without a figure on either side are ``scan_en`` and ``test_mode``
+(held at 0 in ``func`` and at 1 in ``shift``), the two raw resets in
+``shift`` (held at 1) and ``apb_paddr[1:0]`` (read by no cell). In ``func``
+the raw resets are timed only by their maximum delays, which the check
+leaves out.
+
+Each resolved SDC named exactly sign-off's registers, and the SS file of mode
+``func`` reported::
+
+    core_clk resolved u_lane0/u_state_update/e3_memory_sum[9]$_DFF_P_/CLK              365.368 / 365.368
+    core_clk signoff  u_lane0/u_state_update/e3_memory_sum[9]$_DFF_P_/CLK              365.368 / 365.368
+    readback_budgets: PASS 1720 budgets compared at slow, 0 beyond 2.0 ps, 0 on one side only
+
+S9 chose other registers than S8 at SS for ``core_clk`` and at FF for
+``apb_clk`` (``u_apb_slave/prdata[7]``). Its mean arrivals differ from those
+of S8 by 0.1 ps at most, which is enough to change the nearest register. The
+writer followed, because it makes the same choice in the same kind of
+session.
+
+
+3 Outputs with a new driver
+===========================
+
+The late clock-to-output of mode ``func`` at the outputs that were short in
+R1 is given in the following table. The block's figure is the flat
+session's nominal one, and R1's difference is the view less the block. R2
+found every late figure within 0.8 ps, so its differences are not listed one
+by one.
+
+=====================  =========  ==========  =========  =========  ==========  =========
+Output                 R1 block   R1 view     R2 block   R1 block   R1 view     R2 block
+                       SS (ps)    less block  SS (ps)    FF (ps)    less block  FF (ps)
+=====================  =========  ==========  =========  =========  ==========  =========
+``verdict_alarm[0]``   555.0      -4.3        595.1      293.5      -5.4        312.0
+``verdict_alarm[1]``   577.1      -6.1        604.6      308.8      -8.7        316.3
+``verdict_alarm[2]``   570.5      -3.2        626.6      296.2      -2.6        325.2
+``scan_out[3]``        458.9      -2.0        522.3      250.8      -2.3        291.6
+``scan_out[4]``        488.4      -2.1        547.1      276.5      -2.3        311.6
+``scan_out[5]``        491.2      -2.0        559.1      288.1      -2.2        332.0
+``scan_out[6]``        541.5      within      604.5      305.9      -2.0        346.6
+``scan_out[7]``        537.0      -3.6        587.1      298.6      -3.9        326.1
+``scan_out[10]``       590.0      -4.1        631.4      337.5      -4.3        357.0
+``scan_out[11]``       647.0      -2.4        704.7      358.9      -2.7        394.4
+``scan_out[12]``       596.1      -4.2        631.4      338.7      -4.5        353.5
+``desc_ready``         639.6      within      682.7      334.5      within      355.1
+=====================  =========  ==========  =========  =========  ==========  =========
+
+The new stage adds 27.6 to 67.9 ps at SS to these outputs, and S9 passed
+them with the output setup slack given in the Narok-TAD Integration Notes,
+section 2.4. The view now follows the block because the long wire lies
+ahead of the last buffer, inside the arc that the view keeps whole.
+
+
+4 Release 1.0 views, R1
+=======================
+
+R1 is the read-back of the views of release 1.0, on the final database of
+run S8, the rebuild of release 1.0 (commit 10a3e62) from an empty build
+folder. It ran ``make do-views-readback`` and ``make readback-cases`` into a
+scratch folder, with ``READBACK_SIGNOFF`` at the sign-off run of S8. The
+views were those that S8 wrote, except the resolved SDC, of which the four
+files of section 4.2 were written into a scratch copy of the hand-off folder.
+The two ``shift`` views were still written from the kit's Liberty. The
+outcome is given in the following table.
+
+=========================  =======  ================================================
+Check                      Result   Figures
+=========================  =======  ================================================
+LEF and netlist            Pass     436 pins, 40,938 instances and 9 macros linked
+``func`` at SS             Fail     364 setup and 364 hold within 0.001 ps, 10 of 62
+                                    late clock-to-output 2.0 to 6.1 ps short
+``func`` at FF             Fail     364 setup and 364 hold within 0.002 ps, 11 of 62
+                                    late clock-to-output 2.0 to 8.7 ps short
+``shift`` at SS            Fail     758 figures compared, 6 late clock-to-output
+                                    2.4 to 6.1 ps short, 42 figures of 21 scan
+                                    ports on the block's side only
+``shift`` at FF            Fail     758 figures compared, 6 late clock-to-output
+                                    2.6 to 8.7 ps short, the same 42 figures on the
+                                    block's side only
+SPEF, SS and FF            Pass     41,286 of 41,286 nets with a load annotated
+Resolved SDC, four files   Pass     sign-off's reference registers, 1,720 budgets
+                                    each within 0.001 ps
+=========================  =======  ================================================
+
+The short outputs are those of section 3, and trace T3 found their cause.
+
+4.1 Scan ports of mode shift
+----------------------------
+
+In S5 the flat session of mode ``shift`` found no path from
+``scan_in[0:10]`` or to ``scan_out[0:9]``, which sign-off times. The kit's
+clock gate ``ICGx*_ASAP7_75t_*`` has three arcs from CLK to GCLK: a default
+arc for both edges, and two falling arcs under the conditions
+``(ENA) + (!ENA * SE)`` and ``(!ENA * !SE)``. OpenSTA disables a default arc
+when case analysis makes the condition of another arc between the same pins
+true. The ``shift`` SDC holds ``test_mode`` at 1, which sets SE on all 44
+clock gates, so no rising edge passes a gate. A session on the final
+database with the kit's Liberty, the slow SPEF and the ``shift`` SDC
+reported::
+
+    registers counted for core_clk: 1912 of 7058
+    === from scan_in[0]
+    No paths found.
+    === to scan_out[0]
+    No paths found.
+    === clock gate u_core_regs/u_baseline_gate.u_cell ICGx1_ASAP7_75t_R
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 28.49:32.60
+      v -> v 27.17:30.46
+    ...
+    CLK -> GCLK combinational
+      Condition: ENA+(!ENA*SE)
+      v -> v 26.83:30.05
+    SE value 1
+
+Chains 0 to 10 begin, and chains 0 to 9 end, at registers behind a clock
+gate. With the condition of the first falling arc dropped from copies of the
+SEQ Liberty, the default arc stays enabled and the same session reported::
+
+    registers counted for core_clk: 6959 of 7058
+    u_core_regs/held_address[9]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R) 10288.73 2555.12 7733.61 (MET)
+    scan_out[0] (output)                 8365.22  589.38 7775.84 (MET)
+
+Sign-off reads the kit's Liberty mended in the same way and gives the same
+slack::
+
+    slack  max  setup         0  7.733609  u_core_regs/held_address[9]$_DFF_P_/SI  scan_in[0]
+    slack  max  output setup  1  7.775839  scan_out[0]  u_lane1/u_count_update/u_word[96]$_DFF_P_/QN
+
+The flat sessions, the resolved SDC writer and the budget read-back now read
+such copies, written by ``scripts/readback_liberty.tcl``, which fails when a
+Liberty file holds a clock gate whose arc it cannot mend. Mode ``func``
+holds SE at 0, so its figures did not move. The ``shift`` views of release
+1.0 had no arc for these ports, so R1 failed them::
+
+    On one side only: 42
+      scan_in[0]             hold core_clk  block 197.514    view none
+      scan_in[0]             setup core_clk block -140.7     view none
       ...
-      scan_out[10]           late core_clk  block   589.967 view   585.857 difference   -4.110
-      ...
-      verdict_alarm[1]       late core_clk  block   577.083 view   570.954 difference   -6.129
-    readback_model: FAIL 790 figures compared, 10 beyond 2.0 ps, 0 on one side only
+      scan_out[0]            late core_clk  block 500.821    view none
 
-and the FF view::
+The views recipe now writes the ``shift`` views from the mended copies.
 
-    late          62          8.706  verdict_alarm[1] (late core_clk)           24.146  verdict_alarm[1] (late core_clk)
-      ...
-      verdict_alarm[0]       late core_clk  block   293.525 view   288.077 difference   -5.448
-      verdict_alarm[1]       late core_clk  block   308.798 view   300.092 difference   -8.706
-    readback_model: FAIL 790 figures compared, 11 beyond 2.0 ps, 0 on one side only
+4.2 Resolved SDC
+----------------
 
-The outputs beyond 2 ps are given in the following table, as view less block
-in ps. A figure that stays within the 2 ps is marked so.
+The resolved SDC of release 1.0 named other ``core_clk`` registers than
+sign-off. Its writer loaded both corners and read the slow SPEF without
+naming a corner, and with the ``shift`` SDC the clock gates stopped the clock
+as in section 4.1, so its mean covered 1,912 registers. Sign-off chooses a
+register in each session of one mode and one corner. The writer now runs in
+the same way, once for each mode and corner with that corner alone, its own
+SPEF and the mended Liberty, and writes ``narok_tad_MODE_CORNER_resolved.sdc``.
+The two files of the old writer were read back against S8, with the results
+given in the following table.
 
-=====================  ============  ============  ============  ============
-Output                 ``func`` SS   ``func`` FF   ``shift`` SS  ``shift`` FF
-=====================  ============  ============  ============  ============
-``verdict_alarm[0]``   -4.291        -5.448        -4.291        -5.448
-``verdict_alarm[1]``   -6.129        -8.706        -6.129        -8.706
-``verdict_alarm[2]``   -3.231        -2.615        -3.231        -2.615
-``scan_out[3]``        -2.005        -2.292        not compared  not compared
-``scan_out[4]``        -2.147        -2.299        not compared  not compared
-``scan_out[5]``        -2.019        -2.208        not compared  not compared
-``scan_out[6]``        within        -2.013        not compared  not compared
-``scan_out[7]``        -3.623        -3.913        not compared  not compared
-``scan_out[10]``       -4.110        -4.342        -4.110        -4.342
-``scan_out[11]``       -2.433        -2.660        -2.433        -2.660
-``scan_out[12]``       -4.244        -4.479        -4.244        -4.479
-=====================  ============  ============  ============  ============
+==========  ======  ==================================  ==========  ======================
+File        Corner  ``core_clk`` register               Largest     Result
+                                                        difference
+==========  ======  ==================================  ==========  ======================
+``func``    SS      ``u_ingress/slot_dst_addr[62]``     0.137 ps    Fail, register
+``func``    FF      ``u_ingress/slot_dst_addr[62]``     1.377 ps    Fail, registers of
+                                                                    both clocks
+``shift``   SS      ``u_core_regs/core_active``         4.908 ps    Fail, register,
+                                                                    1,380 budgets
+``shift``   FF      ``u_core_regs/core_active``         2.776 ps    Fail, registers of
+                                                                    both clocks, 1,380
+                                                                    budgets
+==========  ======  ==================================  ==========  ======================
 
-Each of these outputs is driven across a long wire inside the block. The
-``verdict_alarm`` bits come from BUFx2 port buffers 50 to 79 um from their
-pins, and the net of ``verdict_alarm[1]`` holds 9.7 fF in the SPEF. The
-``scan_out`` pins in the table are driven by BUFx16f buffers 101 to 111 um
-away. The likely cause is that the view's clock-to-output table over load
-does not follow the delay of that wire. Outputs driven from beside their pin agree, ``verdict_valid``
-within 0.5 ps and ``scan_out[0]`` within 0.1 ps. ``desc_ready`` agrees within
-0.7 ps although its buffer stands 59.5 um away, so distance alone does not
-predict the miss. The cause was not traced further than this.
+The ``shift`` file at SS, for example, reported::
 
-The previous read-back ran on a copy of E8's database whose die had been set
-to the L. Its outcome is compared with that of S5 in the following table.
+    core_clk resolved u_core_regs/core_active$_DFF_P_/CLK                              370.341 / -
+    core_clk signoff  u_lane1/u_clear_queue/entry_mask[1][11]$_SDFFCE_PN0P_/CLK        365.433 / 365.433
+    Budgets compared 1720, largest difference 4.908 ps at core_rst_n input core_clk rise fall min
+    readback_budgets: FAIL 1720 budgets compared at slow, 1380 beyond 2.0 ps, 0 on one side only
 
-==============================  =========================  =========================
-Figure                          E8 copy                    S5
-==============================  =========================  =========================
-LEF and netlist                 Pass, 41,793 instances     Pass, 40,938 instances
-``func``, outputs short         5 at SS, 10 at FF          10 at SS, 11 at FF
-Largest shortfall               7.8 ps                     8.7 ps
-``shift``, outputs short        4 at SS, 5 at FF           6 at SS, 6 at FF
-Late optimism over sign-off     34.9 ps SS, 23.5 ps FF     35.0 ps SS, 24.1 ps FF
-==============================  =========================  =========================
+The four files of the new writer chose exactly sign-off's registers, given in
+the following table, and every budget agreed within 0.001 ps.
+
+======  ================================================  ============================
+Corner  ``core_clk`` register, arrival                    ``apb_clk`` register, arrival
+======  ================================================  ============================
+SS      ``u_lane1/u_clear_queue/entry_mask[1][11]``,      ``u_apb_slave/``
+        365.433 ps                                        ``request_write_data[9]``,
+                                                          108.723 ps
+FF      ``u_hash/_3324_``, 199.599 ps                     ``u_apb_slave/``
+                                                          ``request_write_data[7]``,
+                                                          59.066 ps
+======  ================================================  ============================
+
+4.3 SPEF
+--------
+
+Each SPEF was read onto the hand-off netlist in a fresh OpenSTA session with
+the libraries of its corner. Both files gave::
+
+    nets         41286 with a driver and a load, 41286 in the SPEF
+    annotated    41286
+    drivers without a load, not annotated: 591
+    nets with a load, not annotated: 0, in part: 0
+    reader messages 0
+
+The 591 drivers without a load are the outputs of the tree's dummy loads,
+which the netlist leaves unconnected, a few clock buffers and inverters whose
+output drives nothing, and ``apb_paddr[1:0]``. They have no wire, so the
+check counts them apart.
+
+4.4 Bad inputs
+--------------
+
+Each new check was run once on a bad input by ``make readback-cases``, and
+each failed as given in the following table. The cases are a port that one
+cell reads, with no figure on either side, a view cut off inside its cell,
+the slow hand-off SPEF less its first net (the repository holds no SPEF, so
+this one is written at run time), a resolved SDC whose ``desc_valid`` budget
+counts from the ``func`` register of release 1.0, and one whose
+``desc_valid`` budget is 3 ps late. The case files are in ``tests/cases/``.
+
+=================================  ===========  ============================================
+Case                               Check        Line that failed it
+=================================  ===========  ============================================
+``readback_no_figure.tcl``         Liberty      ``apb_paddr[0] input value X, 1 readers
+                                                NO FIGURE``
+``readback_truncated.lib``         Liberty      ``readback_model: FAIL read_liberty:
+                                                Error: 164 ... line 10, syntax error``
+SPEF less its first net            SPEF, SS     ``spef_readback: FAIL 41285 nets
+                                                annotated, 1 with a load not annotated``
+``readback_other_reference.sdc``   SDC, SS      ``core_clk refers to
+                                                u_ingress/slot_dst_addr[62]$_DFF_P_/CLK
+                                                in the resolved SDC and to
+                                                u_lane1/u_clear_queue/entry_mask[1][11]
+                                                $_SDFFCE_PN0P_/CLK in sign-off``
+``readback_budget_moved.sdc``      SDC, SS      ``2 budgets differ by more than 2.0 ps``,
+                                                3.000 ps
+=================================  ===========  ============================================
+
+The two SDC cases hold only a few budgets, so both also reported 1,712
+budgets on one side only. The register and the moved budget were each
+reported on their own line, which is what the case looks for.
 
 
-4 Open items
+5 Open items
 ============
 
-The Liberty read-back stays failed at its 2 ps tolerance. The tolerance was
-not widened, and the integration notes list the differences and carry them
-in the view's late optimism. The fix is to place the drivers of
-``verdict_alarm`` and of the long ``scan_out`` nets at their pins, which
-changes the routed database and needs a new sign-off.
-
-The following views or figures were not checked by the read-back.
-
-- The GDS. Sign-off compares it with the database in its DRC and LVS checks.
-- The SPEF files, apart from their use in the flat sessions.
-- The resolved SDC files ``narok_tad_func_resolved.sdc`` and
-  ``narok_tad_shift_resolved.sdc``. Only their own writer's check ran, which
-  fails when a file names the sign-off's SDC procedures or holds no budget
-  with a reference pin.
-- The ports of the last row of the table in section 2, in mode ``shift``.
-- The early clock-to-output, which the single table of a view cannot match.
-  It is reported as optimism only, 83.9 ps at SS and 41.5 ps at FF on
-  ``desc_ready``.
-
-The resolved files were looked at once by hand. Their ``apb_clk`` reference
-register is the one that sign-off used, but their ``core_clk`` register is
-not. Sign-off referred both modes to
-``u_lane1/u_clear_queue/entry_mask[1][11]$_SDFFCE_PN0P_/CLK``, and the
-resolved files name ``u_ingress/slot_dst_addr[62]$_DFF_P_/CLK`` (``func``) and
-``u_core_regs/core_active$_DFF_P_/CLK`` (``shift``). An OpenROAD session on
-the S5 database with both corners, both SPEF files and the mode SDC measured
-the arrivals at these registers, midway between early and late, as given in
-the following table.
-
-============================================  ========  ========
-Reference register of ``core_clk``            SS        FF
-============================================  ========  ========
-Mean over the registers, mode ``func``        365.4 ps  199.6 ps
-Mean over the registers, mode ``shift``       370.3 ps  202.5 ps
-``u_lane1/u_clear_queue/entry_mask[1][11]``   365.4 ps  199.3 ps
-``u_ingress/slot_dst_addr[62]``               365.3 ps  198.2 ps
-``u_core_regs/core_active``                   370.3 ps  202.4 ps
-============================================  ========  ========
-
-The library picks the register whose largest distance from the mean over
-the corners is smallest. Sign-off's register is within 0.3 ps at both
-corners, and the writer's ``func`` register is 0.1 ps off at SS but 1.4 ps
-at FF, so the writer's session, which reads the slow SPEF without naming a
-corner, did not see the FF arrivals measured here. That cause was not
-traced further. With the ``shift`` SDC read,
-the library's mean covers only 1,912 of the 6,959 registers and comes to
-370.3 ps at SS, where sign-off reports 365.4 ps for that mode, and the
-writer's ``shift`` register stands at that mean. The resolved ``shift``
-budgets therefore count from an edge 4.9 ps later at SS and 3.1 ps later at
-FF than in sign-off. The integration notes list both. Neither the
-writer nor the read-back compares the reference register with sign-off's.
+- ``make readback-cases`` ran in R1 only, on the views of release 1.0 and
+  against S8. Its two resolved SDC cases name S8's ``core_clk`` register at
+  SS, which S9 no longer chose, so against S9 the budget case would also
+  fail on the register and would no longer show the moved budget alone.
+- The netlist check compares counts of instances, macros and ports only. The
+  netlist of S9a, in which the 19 output nets had two drivers each, passed
+  it with ``Netlist: 40957 instances linked, 9 macros, 434 ports``. Sign-off's
+  structure and equivalence checks found the fault.
+- The early clock-to-output is reported as optimism only, 87.3 ps at SS and
+  41.6 ps at FF on ``desc_ready``, because a view has one table for both.
+- Sign-off also times TT, at which no view or resolved file is written.
+- The GDS is judged by sign-off's DRC and LVS only.
