@@ -22,7 +22,9 @@ views time the outputs as the block does (doc/design_review.rst, F5).
 `make signoff` rebuilds the release 1.0 database from the committed files,
 applies the ECO to it, and signs off both. In run S9 both read
 `SIGNOFF PASS` with every own check passing, and the views of the ECO read
-back within 2 ps. The runs are recorded in [runs/runs.rst](runs/runs.rst),
+back within 2 ps. Run S10 repeated all of it on a clean clone of the release
+commit 8e3001b, with the stages taken up to date from a copy of the build
+folder. The runs are recorded in [runs/runs.rst](runs/runs.rst),
 records 2.23 to 2.27, and the read-back in
 [runs/readback.rst](runs/readback.rst).
 
@@ -87,6 +89,15 @@ Open and not attempted:
   TT, where sign-off also times the block.
 - The GDS is judged by sign-off's DRC and LVS only and is not read back on
   its own.
+- The read-back's netlist check counts instances, macros and ports only. It
+  passed the netlist of S9a, in which 19 port nets had two drivers (runs/runs.rst,
+  record 2.26); sign-off's structure and equivalence checks caught it.
+- Two bad-input SDC cases of `make readback-cases` name release 1.0's
+  reference register, so against the ECO's sign-off they also fail on the
+  register, not on the moved budget alone.
+- No `make signoff` has run from an empty build folder in one go since the
+  ECO was added; release 1.0 (S8) and the ECO on it (E12) each ran from
+  empty on this machine.
 
 ## Releases
 
@@ -95,10 +106,10 @@ carries. The tags `v1.0` and `v1.1` name the same commits where they exist.
 
 | Item | Release 1.0 | Release 1.1 |
 |---|---|---|
-| Commit | 10a3e62 | named after its release run S10 (runs/runs.rst, record 2.27) |
+| Commit | 10a3e62 | 8e3001b; later commits change only documents and run records |
 | Database | `6_final.odb` of run S5 (flow commit 4b6b21f), rebuilt unchanged as S8 | the release 1.0 database with the output driver ECO of run E12 (`eco/output_drivers.tcl`) |
 | Verdict | SIGNOFF PASS (S5, S6, S7; S8 on a new machine), every own check passing | SIGNOFF PASS (S9) for the ECO and for the release 1.0 database it starts from, every own check passing on both |
-| Release bars | `signoff run signoff/narok_tad.toml --release` passed (S7) | `signoff run signoff/narok_tad_eco.toml --release` in run S10 |
+| Release bars | `signoff run signoff/narok_tad.toml --release` passed (S7) | `signoff run signoff/narok_tad_eco.toml --release` passed on a clean clone of 8e3001b (run S10, 30 passed, record 20 of 20), beside a `make signoff` that passed for both databases |
 | Views | `make views`, in `build/handoff/` | `make eco-views`, in `build/handoff_eco/` |
 | View read-back | fails: late clock-to-output of 6 to 11 outputs 2.0 to 8.7 ps short (the cause of F5) | passes: LEF and netlist, four Liberty views (790 figures each, 0 beyond 2 ps), both SPEF files, four plain SDC files (1,720 budgets each against sign-off) |
 
