@@ -20,7 +20,7 @@ Release 1.1 is **signed off**. It is release 1.0 with a driver at each
 output pin, made as an ECO on the release 1.0 database so that the Liberty
 views time the outputs as the block does (doc/design_review.rst, F5).
 `make signoff` rebuilds the release 1.0 database from the committed files,
-applies the ECO to it, and signs off both. In run S9 both read
+applies the ECO to it, and signs off both. In runs S8 and S9 both read
 `SIGNOFF PASS` with every own check passing, and the views of the ECO read
 back within 2 ps. Run S10 repeated all of it on a clean clone of the release
 commit 8e3001b, with the stages taken up to date from a copy of the build
