@@ -145,6 +145,71 @@ eco-views-readback: eco-views
 	  VIEWS_WORK=build/views_eco READBACK=build/views_readback_eco READBACK_SIGNOFF=build/signoff/eco
 
 # ============================================================================
+# Release 1.2: the rebuilt clock tree
+# ============================================================================
+
+# A new place and route of the frozen netlist from release 1.0's placement,
+# in a flow variant of its own. The stages after the tree are those of
+# release 1.0, run with the variant's settings.
+TREE_VARIANT := tree
+TREE_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(TREE_VARIANT)
+HANDOFF_TREE := build/handoff_tree
+
+ORFS_TREE = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=flow/tree/config.mk \
+              WORK_HOME=$(WORK_HOME) \
+              FLOW_VARIANT=$(TREE_VARIANT) \
+              DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+TREE_SCRIPTS := flow/tree/config.mk flow/tree/cts_prepare.tcl flow/tree/output_drivers.tcl flow/tree/balance.tcl \
+                flow/tree/cts.tcl flow/cts_prepare.tcl \
+                flow/cts.tcl flow/narok_tad.sdc
+
+.PHONY: tree-cts tree-grt tree-route tree-eco tree-recover tree-finish tree-views tree-views-readback do-tree-cts do-tree-eco
+tree-cts: place
+	$(STAGE) tree_cts place "$(TREE_SCRIPTS)" $(TREE_RESULTS)/4_cts.odb -- \
+	  $(MAKE) --no-print-directory do-tree-cts
+
+do-tree-cts:
+	rm -rf $(TREE_RESULTS)
+	mkdir -p $(TREE_RESULTS)
+	cp $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.sdc $(TREE_RESULTS)/
+	$(ORFS_TREE) do-cts
+
+tree-grt: tree-cts
+	$(STAGE) tree_grt tree_cts "" $(TREE_RESULTS)/5_1_grt.odb -- \
+	  $(ORFS_TREE) do-5_1_grt
+
+tree-route: tree-grt
+	$(STAGE) tree_route tree_grt "" $(TREE_RESULTS)/5_2_route.odb -- \
+	  $(ORFS_TREE) do-5_2_route
+
+tree-eco: tree-route
+	$(STAGE) tree_eco tree_route "flow/extract.tcl flow/eco.tcl" $(TREE_RESULTS)/5_2_eco.spef -- \
+	  $(MAKE) --no-print-directory do-tree-eco
+
+do-tree-eco:
+	EXTRACT_STAGE=5_2_route $(ORFS_TREE) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+	$(ORFS_TREE) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+	EXTRACT_STAGE=5_2_eco $(ORFS_TREE) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+
+tree-recover: tree-eco
+	$(STAGE) tree_recover tree_eco "flow/recover.tcl" $(TREE_RESULTS)/5_3_fillcell.odb -- \
+	  $(ORFS_TREE) run RUN_SCRIPT=$(abspath flow/recover.tcl)
+
+tree-finish: tree-recover
+	$(STAGE) tree_finish tree_recover "flow/final_report.tcl" $(TREE_RESULTS)/6_final.gds -- \
+	  $(ORFS_TREE) PRE_FINAL_REPORT_TCL=$(abspath flow/final_report.tcl) do-5_route do-5_route.sdc do-finish do-gds
+
+tree-views: tree-finish
+	$(STAGE) tree_views tree_finish "flow/narok_tad.sdc flow/narok_tad_shift.sdc $(VIEWS_SCRIPTS)" $(HANDOFF_TREE)/narok_tad.lef -- \
+	  $(MAKE) --no-print-directory do-views HANDOFF=$(HANDOFF_TREE) VIEWS_FROM=$(TREE_RESULTS) VIEWS_WORK=build/views_tree
+
+tree-views-readback: tree-views
+	$(MAKE) --no-print-directory do-views-readback HANDOFF=$(HANDOFF_TREE) VIEWS_FROM=$(TREE_RESULTS) \
+	  VIEWS_WORK=build/views_tree READBACK=build/views_readback_tree READBACK_SIGNOFF=build/signoff/tree
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -279,7 +344,7 @@ READBACK_VIEWS  := func-slow func-fast shift-slow shift-fast
 READBACK_CHECKS := readback-lef $(addprefix readback-,$(READBACK_VIEWS)) readback-spef-slow readback-spef-fast \
                    $(addprefix readback-sdc-,$(READBACK_VIEWS))
 
-.PHONY: views-readback do-views-readback readback-cases $(READBACK_CHECKS)
+.PHONY: views-readback do-views-readback readback-database readback-cases $(READBACK_CHECKS)
 views-readback: views
 	$(MAKE) --no-print-directory do-views-readback
 
@@ -290,8 +355,7 @@ do-views-readback:
 	mkdir -p $(READBACK_RESULTS)
 	ln -s $(abspath $(VIEWS_FROM)/6_final.odb) $(READBACK_RESULTS)/6_final.odb
 	cp $(VIEWS_RESULTS)/views_func.sdc $(VIEWS_RESULTS)/views_shift.sdc $(READBACK_RESULTS)/
-	READBACK_PHASE=database READBACK_ODB=$(VIEWS_FROM)/6_final.odb READBACK_EXPECT=$(READBACK)/database.tcl \
-	  $(OPENROAD) -exit scripts/readback_physical.tcl
+	$(MAKE) --no-print-directory readback-database
 	@status=0; \
 	for check in $(READBACK_CHECKS); do \
 	  echo "=== $$check"; \
@@ -299,9 +363,18 @@ do-views-readback:
 	done; \
 	exit $$status
 
+# Die, ports, counts and the drivers of every net of the database, which
+# readback-lef compares the views with
+readback-database:
+	mkdir -p $(READBACK)
+	READBACK_PHASE=database READBACK_ODB=$(VIEWS_FROM)/6_final.odb READBACK_EXPECT=$(READBACK)/database.tcl \
+	  $(OPENROAD) -exit scripts/readback_physical.tcl
+
+# NETLIST= reads another netlist in place of the hand-off's, for the bad
+# inputs below
 readback-lef:
 	READBACK_PHASE=views READBACK_EXPECT=$(abspath $(READBACK)/database.tcl) \
-	  READBACK_LEF=$(abspath $(HANDOFF)/$(DESIGN).lef) READBACK_NETLIST=$(abspath $(HANDOFF)/6_final.v) \
+	  READBACK_LEF=$(abspath $(HANDOFF)/$(DESIGN).lef) READBACK_NETLIST=$(abspath $(or $(NETLIST),$(HANDOFF)/6_final.v)) \
 	  READBACK_WORK=$(abspath $(READBACK)) \
 	  $(ORFS_READBACK) run RUN_SCRIPT=$(abspath scripts/readback_physical.tcl)
 
@@ -332,23 +405,33 @@ readback-sdc-func-slow readback-sdc-func-fast readback-sdc-shift-slow readback-s
 	  READBACK_REPORT=$(abspath $(READBACK)/budgets_$*.rpt) \
 	  $(ORFS_READBACK) run RUN_SCRIPT=$(abspath scripts/readback_budgets.tcl) CORNERS=$(lastword $(subst -, ,$*))
 
-# Bad inputs, each of which must fail its check with the line given. The
-# repository holds no SPEF, so the SPEF without a net is the slow hand-off
-# SPEF less its first net, written at run time. Needs the hand-off views and
-# the sign-off run that the read-back uses.
+# Bad inputs, each of which must fail its check with the line given, and
+# with no "fault:" line that lacks the fourth argument (the given line by
+# default). The repository holds no SPEF or netlist, so the SPEF without a
+# net and the double-driven netlist are written from the hand-off's at run
+# time. The resolved SDC cases are templates for the budgets of one port,
+# filled with the reference registers of READBACK_SIGNOFF and put in place
+# of that port's budgets in the hand-off's resolved SDC. Needs the hand-off
+# views, their database and the sign-off run that the read-back uses.
 READBACK_CASES := $(READBACK)/cases
 
 define readback_case
 	@echo "=== case $(1)"; \
 	if $(2) > $(READBACK_CASES)/$(1).log 2>&1; then \
 	  echo "=== NOT FAILED: case $(1)"; echo $(1) >> $(READBACK_CASES)/unexpected; \
-	elif grep -F '$(3)' $(READBACK_CASES)/$(1).log; then \
-	  echo "=== failed as expected: case $(1)"; \
-	else \
+	elif ! grep -F '$(3)' $(READBACK_CASES)/$(1).log; then \
 	  tail -5 $(READBACK_CASES)/$(1).log; echo "=== FAILED without '$(3)': case $(1)"; echo $(1) >> $(READBACK_CASES)/unexpected; \
+	elif grep -F 'fault: ' $(READBACK_CASES)/$(1).log | grep -F -v '$(or $(4),$(3))'; then \
+	  echo "=== FAILED for another reason too: case $(1)"; echo $(1) >> $(READBACK_CASES)/unexpected; \
+	else \
+	  echo "=== failed as expected: case $(1), every fault on '$(or $(4),$(3))'"; \
 	fi
 
 endef
+
+CASE_SDC = tclsh tests/cases/readback_sdc_case.tcl tests/cases/readback_$(1).sdc \
+             $(HANDOFF)/$(DESIGN)_func_slow_resolved.sdc $(READBACK_SIGNOFF)/timing/func/$(SIGNOFF_CORNER_slow)/sta.tsv \
+             $(READBACK_CASES)/$(1).sdc
 
 CASE_MODEL = READBACK_WORK=$(READBACK_CASES) sta -no_splash -exit scripts/readback_model.tcl
 
@@ -363,10 +446,16 @@ readback-cases:
 	  $(HANDOFF)/$(DESIGN)_slow.spef > $(READBACK_CASES)/net_removed.spef
 	$(call readback_case,net_removed,$(MAKE) --no-print-directory readback-spef-slow READBACK=$(READBACK_CASES) \
 	  SPEF=$(READBACK_CASES)/net_removed.spef,1 with a load not annotated)
+	$(call CASE_SDC,other_reference)
 	$(call readback_case,other_reference,$(MAKE) --no-print-directory readback-sdc-func-slow READBACK=$(READBACK_CASES) \
-	  RESOLVED_SDC=tests/cases/readback_other_reference.sdc,in the resolved SDC and to)
+	  RESOLVED_SDC=$(READBACK_CASES)/other_reference.sdc,in the resolved SDC and to)
+	$(call CASE_SDC,budget_moved)
 	$(call readback_case,budget_moved,$(MAKE) --no-print-directory readback-sdc-func-slow READBACK=$(READBACK_CASES) \
-	  RESOLVED_SDC=tests/cases/readback_budget_moved.sdc,budgets differ by more than)
+	  RESOLVED_SDC=$(READBACK_CASES)/budget_moved.sdc,budgets differ by more than)
+	tclsh tests/cases/readback_double_driver.tcl $(HANDOFF)/6_final.v $(READBACK_CASES)/double_driver.v 3
+	$(MAKE) --no-print-directory readback-database READBACK=$(READBACK_CASES)
+	$(call readback_case,double_driver,$(MAKE) --no-print-directory readback-lef READBACK=$(READBACK_CASES) \
+	  NETLIST=$(READBACK_CASES)/double_driver.v,drivers in the netlist:,fault: net )
 	! test -s $(READBACK_CASES)/unexpected
 
 # ============================================================================

@@ -316,7 +316,7 @@ foreach entry [lrange $misses 0 29] {
   lappend lines $entry
 }
 foreach fault $faults {
-  lappend lines "  $fault"
+  lappend lines "  fault: $fault"
 }
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
 lappend lines "readback_budgets: $verdict $compared budgets compared at $view_corner, [llength $misses] beyond $tolerance ps,\

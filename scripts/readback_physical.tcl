@@ -22,6 +22,47 @@ proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The netlist reader keeps the escapes of hierarchical and bus names
+# (u_core_regs\/_1520_, config_band\[0\]), which the database has not
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Instance pins and input ports that drive a net, as inst/pin and "port NAME"
+proc net_drivers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend found "port [plain [$bterm getName]]"
+    }
+  }
+  return [lsort $found]
+}
+
+# Drivers of every signal net and the net of every signal port
+proc connectivity {block} {
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set drivers [plain [$net getName]] [net_drivers $net]
+    }
+  }
+  set port_nets [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    dict set port_nets [plain [$bterm getName]] [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+  }
+  return [list drivers $drivers port_nets $port_nets]
+}
+
 proc signal_pins {master} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {SIGNAL CLOCK}} {
@@ -72,12 +113,14 @@ if {$::env(READBACK_PHASE) eq "database"} {
     }
   }
 
+  set connections [connectivity $block]
+
   set handle [open $::env(READBACK_EXPECT) w]
   puts $handle [list dbu [$block getDbUnitsPerMicron] die [box_list [$block getDieArea]] ring $ring \
-    ports $ports logic $logic macros $macros]
+    ports $ports logic $logic macros $macros {*}$connections]
   close $handle
-  puts "readback_physical: recorded [dict size $ports] ports, $logic logic instances and $macros macros\
-    of $::env(READBACK_ODB)"
+  puts "readback_physical: recorded [dict size $ports] ports, $logic logic instances, $macros macros\
+    and the drivers of [dict size [dict get $connections drivers]] signal nets of $::env(READBACK_ODB)"
   exit 0
 }
 
@@ -287,6 +330,56 @@ foreach mterm [$master getMTerms] {
   }
 }
 
+# Drivers and port nets
+set expected_drivers   [dict get $expect drivers]
+set expected_port_nets [dict get $expect port_nets]
+set linked_connections [connectivity $block]
+set netlist_drivers    [dict get $linked_connections drivers]
+set netlist_port_nets  [dict get $linked_connections port_nets]
+
+proc driver_text {drivers} {
+  return [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]
+}
+
+set multiple_drivers {}
+foreach {side given} [list database $expected_drivers netlist $netlist_drivers] {
+  dict for {name drivers} $given {
+    if {[llength $drivers] > 1} {
+      lappend multiple_drivers "net $name has [llength $drivers] drivers in the $side: [driver_text $drivers]"
+    }
+  }
+}
+
+# A net joined to another under one name shows as changed drivers on the
+# kept net and as missing on the other
+set driver_differences {}
+set compared_nets 0
+foreach name [lsort -unique [concat [dict keys $expected_drivers] [dict keys $netlist_drivers]]] {
+  if {![dict exists $netlist_drivers $name]} {
+    lappend driver_differences "net $name, driven by [driver_text [dict get $expected_drivers $name]]\
+      in the database, is not in the netlist"
+  } elseif {![dict exists $expected_drivers $name]} {
+    lappend driver_differences "net $name, driven by [driver_text [dict get $netlist_drivers $name]]\
+      in the netlist, is not in the database"
+  } else {
+    incr compared_nets
+    if {[dict get $netlist_drivers $name] ne [dict get $expected_drivers $name]} {
+      lappend driver_differences "net $name is driven by [driver_text [dict get $netlist_drivers $name]]\
+        in the netlist and by [driver_text [dict get $expected_drivers $name]] in the database"
+    }
+  }
+}
+
+set port_differences {}
+foreach port [lsort -unique [concat [dict keys $expected_port_nets] [dict keys $netlist_port_nets]]] {
+  set database_net [expr {[dict exists $expected_port_nets $port] ? [dict get $expected_port_nets $port] : "(no port)"}]
+  set netlist_net  [expr {[dict exists $netlist_port_nets $port] ? [dict get $netlist_port_nets $port] : "(no port)"}]
+  if {$database_net ne $netlist_net} {
+    lappend port_differences "port $port is on net $netlist_net in the netlist and on $database_net in the database"
+  }
+}
+lappend problems {*}$multiple_drivers {*}$driver_differences {*}$port_differences
+
 # ============================================================================
 # Result
 # ============================================================================
@@ -297,10 +390,12 @@ puts [format "Macro narok_tad: %.3f x %.3f um, OVERLAP %d rectangles over %.1f u
 puts "Obstruction rectangles by layer: $obstruction_layers"
 puts "Pins: $pin_count, matching the database's ports in direction, layer and shape"
 puts "Netlist: $linked instances linked, $linked_macros macros, [dict size $netlist_ports] ports"
+puts "Nets: $compared_nets of [dict size $expected_drivers] compared by driver, [llength $driver_differences]\
+  differing, [llength $multiple_drivers] with more than one driver, [llength $port_differences] ports on another net"
 
 if {[llength $problems]} {
   foreach problem [lrange $problems 0 29] {
-    puts "  $problem"
+    puts "  fault: $problem"
   }
   fail "[llength $problems] differences between the views and the database"
 }

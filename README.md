@@ -28,6 +28,20 @@ folder. The runs are recorded in [runs/runs.rst](runs/runs.rst),
 records 2.23 to 2.27, and the read-back in
 [runs/readback.rst](runs/readback.rst).
 
+Release 1.2, a new place and route of the frozen netlist with a clock tree
+rebuilt for power, is **under way and not signed off**. Its flow variant
+`tree` (`flow/tree/`, `make tree-finish`, sign-off configuration
+`signoff/narok_tad_tree.toml` with its power goals) starts from release
+1.0's placement. The breakdown of release 1.1's clock power and the tree
+trials are in [runs/runs.rst](runs/runs.rst), record 2.28: smaller leaf
+buffers and net roots cut OpenSTA's clock power at the tree step from 8.62
+to 4.92 mW (run y1 against release 1.0's tree, same measure), but widened
+the skew, and the hold cells rose from 880 to 1,151. The first tree of the
+variant (C9) read 5.05 mW, 141.6 ps of skew on placement parasitics and
+1,047 hold cells; its global route (G9a) stopped on a dont_touch output
+driver, which was mended, and the variant was started again. Release 1.1
+stays the release to integrate.
+
 The following table gives the targets against release 1.0 (run S5, rebuilt
 on a new machine as S8 with the same figures) and release 1.1 (ECO run E12,
 signed off in S9).
@@ -89,12 +103,22 @@ Open and not attempted:
   TT, where sign-off also times the block.
 - The GDS is judged by sign-off's DRC and LVS only and is not read back on
   its own.
-- The read-back's netlist check counts instances, macros and ports only. It
-  passed the netlist of S9a, in which 19 port nets had two drivers (runs/runs.rst,
-  record 2.26); sign-off's structure and equivalence checks caught it.
-- Two bad-input SDC cases of `make readback-cases` name release 1.0's
-  reference register, so against the ECO's sign-off they also fail on the
-  register, not on the moved budget alone.
+- Release 1.2's targets are open: clock network power at most 7.0 mW, power
+  outside the macros at most 20.5 mW and total at most 100.0 mW (sign-off
+  goals in `signoff/narok_tad_tree.toml`), at most 600 hold and delay cells,
+  late insertion at most 360 ps and register skew at most 70 ps at SS. No
+  database of the variant has been routed yet. Copying each clock gate per
+  register group (trial x4) raised clock power by half with the builder's
+  roots and was dropped. The late insertion has not been attacked; the
+  trials kept it at 490 to 520 ps on placement parasitics.
+- The read-back's netlist check now compares each net's drivers and each
+  port's net with the database, and fails on a netlist built like S9a's
+  (19 port nets with two drivers; the bad input is generated from the good
+  netlist by `tests/cases/readback_double_driver.tcl`). It does not compare
+  loads. The SDC bad-input cases now take the reference register of the
+  release under test from its sign-off run. The read-back record
+  (runs/readback.rst) does not describe these checks yet, and the whole
+  read-back was not run again after the change.
 - No `make signoff` has run from an empty build folder in one go since the
   ECO was added; release 1.0 (S8) and the ECO on it (E12) each ran from
   empty on this machine.
