@@ -487,13 +487,18 @@ VT_STAGE ?= 6_final
 vt-mix:
 	VT_ODB=$(CHECK_RESULTS)/$(VT_STAGE).odb VT_ENFORCE=1 $(OPENROAD) -exit scripts/vt_mix.tcl
 
-# Insertion delay and skew, on extracted parasitics for the final database
+# Insertion delay and skew, on extracted parasitics for the final database.
+# CLOCK_PARASITICS=placement estimates them from the placement, for trials
+# at the tree step. CLOCK_INSERTION_MAX_PS and CLOCK_SKEW_MAX_PS tighten
+# the core_clk limits for a release.
 CLOCK_STAGE ?= 6_final
 clock-tree:
 	mkdir -p $(CHECKS_DIR)
 	CLOCK_ODB=$(CLOCK_STAGE).odb CLOCK_SDC=$(CLOCK_STAGE).sdc CLOCK_REPORT=$(abspath $(CHECKS_DIR)/clock_tree.rpt) \
-	  $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(CHECK_RESULTS)/6_final.spef)) \
-	  $(ORFS_CHECK) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl)
+	  $(if $(CLOCK_PARASITICS),CLOCK_PARASITICS=$(CLOCK_PARASITICS), \
+	    $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(CHECK_RESULTS)/6_final.spef))) \
+	  CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) \
+	  $(ORFS_CHECK) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) NUM_CORES=4
 
 # IR-drop feed points under the chip's M8 straps, from the floorplan
 power-sources: floorplan
@@ -525,6 +530,61 @@ SCAN_STAGE ?= 6_final
 scan-shift:
 	tests/scan_shift/run.sh $(CHECK_RESULTS)/$(SCAN_STAGE).odb
 
+# Clock network power by part, from the inputs of the power check of the
+# sign-off run of CHECK_VARIANT's database, which is named after the variant
+# except for release 1.0 and the ECO. CLOCK_POWER_MAX_MW holds a release to
+# a limit.
+CLOCK_POWER_RUN ?= build/signoff/$(if $(filter base,$(CHECK_VARIANT)),full,$(if \
+                     $(filter $(ECO_VARIANT),$(CHECK_VARIANT)),eco,$(CHECK_VARIANT)))
+CLOCK_POWER_OUT ?= $(CHECKS_DIR)/clock_power
+CHECK_OPENROAD  := openroad -no_splash -no_init -threads 4
+
+.PHONY: clock-power hold-buffers clock-cases
+clock-power:
+	mkdir -p $(CLOCK_POWER_OUT)
+	CLOCK_POWER_RUN=$(CLOCK_POWER_RUN) CLOCK_POWER_OUT=$(CLOCK_POWER_OUT) CLOCK_POWER_MAX_MW=$(CLOCK_POWER_MAX_MW) \
+	  $(CHECK_OPENROAD) -exit scripts/clock_power.tcl
+
+# Hold and delay cells of a stage database by cause. HOLD_LIMIT caps their
+# number, which counts every repair step up to that stage.
+HOLD_ODB ?= $(CHECK_RESULTS)/6_final.odb
+hold-buffers:
+	mkdir -p $(CHECKS_DIR)
+	HOLD_ODB=$(HOLD_ODB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.rpt \
+	  HOLD_DETAIL=$(CHECKS_DIR)/hold_buffers.detail $(CHECK_OPENROAD) -exit scripts/hold_buffers.tcl
+
+# Bad inputs of the three checks above, each of which must fail with the
+# line given. The limits are run on the ECO's database and sign-off run.
+CLOCK_CASES := $(CHECKS_DIR)/clock_cases
+
+define clock_case
+	@echo "=== case $(1)"; \
+	if $(2) > $(CLOCK_CASES)/$(1).log 2>&1; then \
+	  echo "=== NOT FAILED: case $(1)"; echo $(1) >> $(CLOCK_CASES)/unexpected; \
+	elif grep -F '$(3)' $(CLOCK_CASES)/$(1).log; then \
+	  echo "=== failed as expected: case $(1)"; \
+	else \
+	  tail -5 $(CLOCK_CASES)/$(1).log; echo "=== FAILED without '$(3)': case $(1)"; echo $(1) >> $(CLOCK_CASES)/unexpected; \
+	fi
+
+endef
+
+CASE_CHECK = $(MAKE) --no-print-directory CHECK_VARIANT=$(ECO_VARIANT) CHECKS_DIR=$(CLOCK_CASES)
+
+clock-cases:
+	rm -rf $(CLOCK_CASES)
+	mkdir -p $(CLOCK_CASES)
+	$(call clock_case,power_no_figure,$(CASE_CHECK) clock-power \
+	  CLOCK_POWER_RUN=tests/cases/clock_power_no_figure,has no numeric figures.clock_power_mw)
+	$(call clock_case,power_no_spef,$(CASE_CHECK) clock-power \
+	  CLOCK_POWER_RUN=tests/cases/clock_power_no_spef,lines that set ::so::spef)
+	$(call clock_case,power_no_run,$(CASE_CHECK) clock-power CLOCK_POWER_RUN=$(CLOCK_CASES)/none,no readable)
+	$(call clock_case,power_limit,$(CASE_CHECK) clock-power CLOCK_POWER_MAX_MW=9.0,above the limit of 9.0 mW)
+	$(call clock_case,hold_limit,$(CASE_CHECK) hold-buffers HOLD_LIMIT=1000,above HOLD_LIMIT 1000)
+	$(call clock_case,tree_skew,$(CASE_CHECK) clock-tree CLOCK_SKEW_MAX_PS=50,FAIL skew)
+	$(call clock_case,tree_relaxed,$(CASE_CHECK) clock-tree CLOCK_SKEW_MAX_PS=150,would relax the limit)
+	! test -s $(CLOCK_CASES)/unexpected
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -538,7 +598,13 @@ SIGNOFF_FLAGS ?=
 signoff: views eco-views
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base signoff-eco
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base signoff-eco signoff-tree
+signoff-tree: tree-views
+	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_tree.toml \
+	  SIGNOFF_OUT=build/signoff/tree CHECK_VARIANT=$(TREE_VARIANT) CHECKS_DIR=build/checks_tree \
+	  CLOCK_INSERTION_MAX_PS=360 CLOCK_SKEW_MAX_PS=70 HOLD_LIMIT=600 \
+	  SIGNOFF_EXTRA="$(MAKE) --no-print-directory tree-views-readback"
+
 signoff-base:
 	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN).toml \
 	  SIGNOFF_OUT=build/signoff/full CHECK_VARIANT=base CHECKS_DIR=build/checks
@@ -558,7 +624,9 @@ signoff-database:
 	             "$(MAKE) --no-print-directory vt-mix" \
 	             "$(MAKE) --no-print-directory reset-x" \
 	             "$(MAKE) --no-print-directory reset-x-final" \
-	             "$(MAKE) --no-print-directory scan-shift" $(if $(SIGNOFF_EXTRA),"$(SIGNOFF_EXTRA)"); do \
+	             "$(MAKE) --no-print-directory scan-shift" \
+	             "$(MAKE) --no-print-directory hold-buffers HOLD_ODB=$(CHECK_RESULTS)/6_final.odb" \
+	             "$(MAKE) --no-print-directory clock-power" $(if $(SIGNOFF_EXTRA),"$(SIGNOFF_EXTRA)"); do \
 	  echo "=== $(CHECK_VARIANT): $$check"; \
 	  if $$check; then echo "=== passed: $$check"; else echo "=== FAILED: $$check"; status=1; fi; \
 	done; \

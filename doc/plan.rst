@@ -653,6 +653,39 @@ constraints are read again and timing is repaired.
   their values at the tree step.
 
 
+10.4 Tree of release 1.2
+------------------------
+
+Release 1.1 draws 9.55 mW in its clock network at the bench's workload.
+Its breakdown by part (run record 2.28) decides the tree of release 1.2,
+which keeps the netlist and the gates' count and changes only the tree.
+The parts that the new tree removes or shrinks, and the saving expected of
+each at the tree step, are given in the following table. The savings are
+estimates from OpenSTA's clock power at the tree step (SS, default
+activity), scaled to the workload by the ratio of release 1.1's figures.
+
+==============================  ===========  ===============================  ===========
+Part in release 1.1             Power (mW)   Change in release 1.2            Saving (mW)
+==============================  ===========  ===============================  ===========
+Gated levels, 646 buffers       5.71         leaves of up to 30 registers     about 3
+                                             within 40 um on BUFx4f to x12,
+                                             net roots of BUFx12
+Ungated trunk and leaves, 227   2.63         as above                         about 0.5
+Dummy loads, 578, and their     0.73         none                             0.73
+input capacitance
+Long-leaf copies, 16            0.15         more copies (72 in run C9),      none
+                                             since smaller leaves pass 50 ps
+==============================  ===========  ===============================  ===========
+
+The long-leaf copies of section 10.3 follow the pads, and spread the
+arrivals again. The clock gates stay single, and are placed at the centre of their
+registers. A copy of each gate for each group of registers (run x4) gave
+every copy a tree root of its own, and raised clock power by half. Pads of
+BUFx2 ahead of the drivers of early leaves bring each leaf's mean arrival
+within 12 ps of the 75th percentile of all leaves, and cost about 0.2 mW.
+The output drivers of section 14.4 are placed by this step, not by an ECO.
+
+
 11 Resets
 =========
 

@@ -5,32 +5,13 @@
 
 # Usage, from the flow's environment (make clock-tree):
 #   CLOCK_ODB=<stage>.odb CLOCK_SDC=<stage>.sdc [CLOCK_SPEF=<file>] [CLOCK_REPORT=<file>]
+#   [CLOCK_PARASITICS=placement] [CLOCK_INSERTION_MAX_PS=<ps>] [CLOCK_SKEW_MAX_PS=<ps>]
 # Without CLOCK_SPEF the parasitics come from the global route of the
-# database, for trials before extraction. Exits non-zero when a figure misses
-# its limit or cannot be measured.
+# database, for trials before extraction, and with CLOCK_PARASITICS=placement
+# from the placement, for trials at the tree step. Exits non-zero when a
+# figure misses its limit or cannot be measured.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-
-foreach name {CLOCK_ODB CLOCK_SDC} {
-  if {![info exists ::env($name)] || ![file readable $::env(RESULTS_DIR)/$::env($name)]} {
-    puts "clock_tree: FAIL $name names no readable file in $::env(RESULTS_DIR)"
-    exit 1
-  }
-}
-load_design $::env(CLOCK_ODB) $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
-
-if {[info exists ::env(CLOCK_SPEF)]} {
-  if {![file readable $::env(CLOCK_SPEF)]} {
-    puts "clock_tree: FAIL no readable SPEF $::env(CLOCK_SPEF)"
-    exit 1
-  }
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
-} else {
-  estimate_parasitics -global_routing
-  set parasitics "global route estimate"
-}
 
 # ============================================================================
 # Limits
@@ -44,6 +25,61 @@ set limit(core_clk,skew)      111.0
 set limit(apb_clk,insertion)  500.0
 set limit(apb_clk,skew)       100.0
 set macro_lead_range {20.0 60.0}
+
+# A release can hold core_clk to tighter figures, never to looser ones
+foreach {name figure} {CLOCK_INSERTION_MAX_PS insertion CLOCK_SKEW_MAX_PS skew} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    continue
+  }
+  set value $::env($name)
+  if {![string is double -strict $value] || $value <= 0.0} {
+    puts "clock_tree: FAIL $name '$value' is not a positive figure in ps"
+    exit 1
+  }
+  if {$value > $limit(core_clk,$figure)} {
+    puts "clock_tree: FAIL $name $value ps would relax the limit of $limit(core_clk,$figure) ps"
+    exit 1
+  }
+  set limit(core_clk,$figure) [expr {double($value)}]
+}
+
+foreach name {CLOCK_ODB CLOCK_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env(RESULTS_DIR)/$::env($name)]} {
+    puts "clock_tree: FAIL $name names no readable file in $::env(RESULTS_DIR)"
+    exit 1
+  }
+}
+
+set parasitics_source ""
+if {[info exists ::env(CLOCK_PARASITICS)]} {
+  set parasitics_source $::env(CLOCK_PARASITICS)
+}
+if {$parasitics_source ni {"" placement}} {
+  puts "clock_tree: FAIL CLOCK_PARASITICS '$parasitics_source' is not placement"
+  exit 1
+}
+if {$parasitics_source eq "placement" && [info exists ::env(CLOCK_SPEF)]} {
+  puts "clock_tree: FAIL CLOCK_PARASITICS=placement and CLOCK_SPEF both given"
+  exit 1
+}
+
+load_design $::env(CLOCK_ODB) $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+if {$parasitics_source eq "placement"} {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+} elseif {[info exists ::env(CLOCK_SPEF)]} {
+  if {![file readable $::env(CLOCK_SPEF)]} {
+    puts "clock_tree: FAIL no readable SPEF $::env(CLOCK_SPEF)"
+    exit 1
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
+} else {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
+}
 
 # ============================================================================
 # Arrivals
@@ -64,6 +100,8 @@ sta::find_timing
 set failures 0
 set lines {}
 lappend lines "Clock tree of $::env(CLOCK_ODB), parasitics: $parasitics"
+lappend lines [format "Limits: core_clk insertion %.1f ps, skew %.1f ps, apb_clk insertion %.1f ps, skew %.1f ps" \
+  $limit(core_clk,insertion) $limit(core_clk,skew) $limit(apb_clk,insertion) $limit(apb_clk,skew)]
 lappend lines [format "%-9s %-6s %-9s %6s %8s %8s %8s %8s" clock corner pins count min mean max skew]
 
 foreach clock_name {core_clk apb_clk} {

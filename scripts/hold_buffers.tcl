@@ -3,15 +3,24 @@
 # Hold buffers of a stage database by cause
 # ----------------------------------------------------------------------------
 
-# Usage: HOLD_ODB=<db> [HOLD_REPORT=<file>] [HOLD_DETAIL=<file>]
+# Usage: HOLD_ODB=<db> [HOLD_REPORT=<file>] [HOLD_DETAIL=<file>] [HOLD_LIMIT=<cells>]
 #        openroad -exit scripts/hold_buffers.tcl
 # Reads the database alone, without libraries or parasitics. HOLD_DETAIL
 # gets one line per hold buffer. Exits non-zero when the database cannot be
-# read or a chain cannot be classified.
+# read, a chain cannot be classified, or the hold and delay cells exceed
+# HOLD_LIMIT.
 
 proc fail {message} {
   puts "hold_buffers: FAIL $message"
   exit 1
+}
+
+set hold_limit ""
+if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
+  set hold_limit $::env(HOLD_LIMIT)
+  if {![string is integer -strict $hold_limit] || $hold_limit < 0} {
+    fail "HOLD_LIMIT '$hold_limit' is not a count of cells"
+  }
 }
 
 if {![info exists ::env(HOLD_ODB)] || ![file readable $::env(HOLD_ODB)]} {
@@ -644,6 +653,13 @@ foreach pattern [lsort [dict keys $patterns]] {
 }
 lappend lines ""
 lappend lines "Hold buffers, found by name (hold<index>): [llength $hold_buffers]"
+set hold_masters [dict create]
+foreach buffer $hold_buffers {
+  dict incr hold_masters [[$buffer getMaster] getName]
+}
+foreach master [lsort [dict keys $hold_masters]] {
+  lappend lines [format "  %-28s %7d" $master [dict get $hold_masters $master]]
+}
 lappend lines ""
 
 proc summary {values} {
@@ -727,11 +743,26 @@ if {[llength $unclassified] > 0} {
   lappend lines "hold_buffers: PASS every chain classified"
 }
 
-set text [join $lines \n]
-puts $text
+# Every repair step names its cells hold<index> and none removes them, so
+# the cells of the database are those of all steps so far
+set over_limit 0
+if {$hold_limit ne ""} {
+  if {[llength $hold_buffers] > $hold_limit} {
+    lappend lines "hold_buffers: FAIL [llength $hold_buffers] hold and delay cells, above HOLD_LIMIT $hold_limit"
+    set over_limit 1
+  } else {
+    lappend lines "hold_buffers: PASS [llength $hold_buffers] hold and delay cells, within HOLD_LIMIT $hold_limit"
+  }
+}
+
+# One puts for each line, because a long string written at once comes out
+# of the tool's logger mangled
+foreach line $lines {
+  puts $line
+}
 if {[info exists ::env(HOLD_REPORT)]} {
   set handle [open $::env(HOLD_REPORT) w]
-  puts $handle $text
+  puts $handle [join $lines \n]
   close $handle
 }
 if {[info exists ::env(HOLD_DETAIL)]} {
@@ -742,4 +773,4 @@ if {[info exists ::env(HOLD_DETAIL)]} {
   }
   close $handle
 }
-exit [expr {[llength $unclassified] > 0 ? 1 : 0}]
+exit [expr {[llength $unclassified] > 0 || $over_limit ? 1 : 0}]

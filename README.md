@@ -39,8 +39,11 @@ to 4.92 mW (run y1 against release 1.0's tree, same measure), but widened
 the skew, and the hold cells rose from 880 to 1,151. The first tree of the
 variant (C9) read 5.05 mW, 141.6 ps of skew on placement parasitics and
 1,047 hold cells; its global route (G9a) stopped on a dont_touch output
-driver, which was mended, and the variant was started again. Release 1.1
-stays the release to integrate.
+driver, which was mended, and the variant was started again. Its second
+global route had no overflow, but the detailed route began with 12,422
+markers, ten times release 1.0's first iteration, mostly end-of-line and
+spacing on M2; its cause is not found yet. Release 1.1 stays the release
+to integrate.
 
 The following table gives the targets against release 1.0 (run S5, rebuilt
 on a new machine as S8 with the same figures) and release 1.1 (ECO run E12,
@@ -218,7 +221,13 @@ written out, and the Vt mix report. `make views-readback` (release 1.0) and
 Liberty view against the flat block, read each SPEF onto the netlist and
 hold each plain SDC to sign-off's reference registers and budgets, and
 `make readback-cases` shows each of those checks failing on a bad input.
-`make power-sources` writes the IR feed points
+`make clock-power` breaks the clock network power of a sign-off run down
+by part from the inputs of sign-off's own power check, and `make
+hold-buffers` counts the hold and delay cells of a database by cause; both
+run in every `signoff-database` pass, and `make clock-cases` shows them and
+the clock tree check failing on bad inputs and tightened limits. `make
+signoff-tree` signs off release 1.2 with its own limits (insertion 360 ps,
+skew 70 ps, 600 hold cells). `make power-sources` writes the IR feed points
 (`signoff/narok_tad.sources.toml`) from the floorplan, `make drop-map` draws
 the drop maps of the last sign-off run, and `make final-picture` and `make
 layout-picture` draw the final layout. Builds go to `build/narok_tad/`.
