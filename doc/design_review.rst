@@ -135,10 +135,11 @@ those of the flow.
 |     | from their pins.                         |          |                                    |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
 | F6  | Release 1.1 drew 9.55 mW in its clock    | medium   | Release 1.2 builds the tree on     | Trials T4, tree run C9,  |
-|     | network, 41% of the power outside the    |          | BUFx4f to BUFx12 with BUFx12 net   | the variant tree's       |
-|     | macros, and its repair added 1,143       |          | roots, leaves of 30 registers      | routed database (open)   |
+|     | network, 41% of the power outside the    |          | BUFx4f to BUFx12 with BUFx12 net   | routed run E13 and its   |
+|     | macros, and its repair added 1,143       |          | roots, leaves of 30 registers      | sign-off S11 (open)      |
 |     | hold and delay cells. Each of the 44     |          | within 40 um, no dummy loads, and  |                          |
 |     | gated nets had its own tree of BUFx24    |          | pads on early leaves. Open: skew   |                          |
-|     | and BUFx12 over its lane, and the        |          | and hold cells rose with it.       |                          |
-|     | leaves served 16 registers on average.   |          |                                    |                          |
+|     | and BUFx12 over its lane, and the        |          | and hold cells rose with it, and   |                          |
+|     | leaves served 16 registers on average.   |          | sign-off S11 failed on             |                          |
+|     |                                          |          | clock slew at 75.8 ps.             |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+

@@ -29,21 +29,25 @@ records 2.23 to 2.27, and the read-back in
 [runs/readback.rst](runs/readback.rst).
 
 Release 1.2, a new place and route of the frozen netlist with a clock tree
-rebuilt for power, is **under way and not signed off**. Its flow variant
-`tree` (`flow/tree/`, `make tree-finish`, sign-off configuration
-`signoff/narok_tad_tree.toml` with its power goals) starts from release
-1.0's placement. The breakdown of release 1.1's clock power and the tree
-trials are in [runs/runs.rst](runs/runs.rst), record 2.28: smaller leaf
-buffers and net roots cut OpenSTA's clock power at the tree step from 8.62
-to 4.92 mW (run y1 against release 1.0's tree, same measure), but widened
-the skew, and the hold cells rose from 880 to 1,151. The first tree of the
-variant (C9) read 5.05 mW, 141.6 ps of skew on placement parasitics and
-1,047 hold cells; its global route (G9a) stopped on a dont_touch output
-driver, which was mended, and the variant was started again. Its second
-global route had no overflow, but the detailed route began with 12,422
-markers, ten times release 1.0's first iteration, mostly end-of-line and
-spacing on M2; its cause is not found yet. Release 1.1 stays the release
-to integrate.
+rebuilt for power, is **routed but not signed off**. Its flow variant
+`tree` (`flow/tree/`, `make tree-finish`, `make signoff-tree`, sign-off
+configuration `signoff/narok_tad_tree.toml` with its power goals) starts
+from release 1.0's placement. Its first routed database (run E13, from
+commit c79a60c) met every power target: clock network 5.55 mW against 9.55
+in release 1.1, 19.19 mW outside the macros, 98.90 mW in all. Sign-off (run
+S11) failed on clock slew, 75.8 ps at TT against 60 on 706 clock pins
+behind the new BUFx4f leaves, and on the missing record row; its other 27
+checks passed, setup +10.1 ps at SS and hold +10.0 ps at FF among them. The
+tree targets were missed: insertion 460.9 ps (360), skew 115.6 ps (70),
+1,324 hold cells (600), and one macro lead of 64.5 ps. Each miss is listed
+in `signoff/pending` with its cause; [runs/runs.rst](runs/runs.rst),
+records 2.28 and 2.29, gives the breakdown, the trials and the figures.
+Release 1.1 stays the release to integrate.
+
+![Release 1.2 candidate E13: cells coloured by block as above, clock tree cells brown](doc/figures/narok_tad_tree_final.png)
+
+The second picture is E13's final database, drawn by
+`scripts/placement_picture.py` from its DEF.
 
 The following table gives the targets against release 1.0 (run S5, rebuilt
 on a new machine as S8 with the same figures) and release 1.1 (ECO run E12,
@@ -106,14 +110,16 @@ Open and not attempted:
   TT, where sign-off also times the block.
 - The GDS is judged by sign-off's DRC and LVS only and is not read back on
   its own.
-- Release 1.2's targets are open: clock network power at most 7.0 mW, power
-  outside the macros at most 20.5 mW and total at most 100.0 mW (sign-off
-  goals in `signoff/narok_tad_tree.toml`), at most 600 hold and delay cells,
-  late insertion at most 360 ps and register skew at most 70 ps at SS. No
-  database of the variant has been routed yet. Copying each clock gate per
-  register group (trial x4) raised clock power by half with the builder's
-  roots and was dropped. The late insertion has not been attacked; the
-  trials kept it at 490 to 520 ps on placement parasitics.
+- Release 1.2 is not signed off (above). `make signoff` still builds and
+  signs off release 1.1 with its release 1.0 database; it is to build
+  release 1.2 once that passes. Release 1.2's views were not written, and
+  no clean-clone run of it has been made. The next run sizes the leaf
+  drivers from the slew before the pads (trial z3: skew 109.9 ps on
+  placement parasitics, 907 hold cells at the tree step). Copying each clock
+  gate per register group (trial x4) raised clock power by half with the
+  builder's roots and was dropped. Late insertion has not been attacked.
+- E13's detailed route began with ten times release 1.0's markers, mostly on
+  M2, and converged to zero; the cause was not located.
 - The read-back's netlist check now compares each net's drivers and each
   port's net with the database, and fails on a netlist built like S9a's
   (19 port nets with two drivers; the bad input is generated from the good
