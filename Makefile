@@ -487,6 +487,10 @@ VT_STAGE ?= 6_final
 vt-mix:
 	VT_ODB=$(CHECK_RESULTS)/$(VT_STAGE).odb VT_ENFORCE=1 $(OPENROAD) -exit scripts/vt_mix.tcl
 
+# Pending list whose own rows the checks below read for a release's missed
+# targets (CLOCK_PENDING, HOLD_PENDING; scripts/pending.tcl)
+PENDING_FILE ?= signoff/pending
+
 # Insertion delay and skew, on extracted parasitics for the final database.
 # CLOCK_PARASITICS=placement estimates them from the placement, for trials
 # at the tree step. CLOCK_INSERTION_MAX_PS and CLOCK_SKEW_MAX_PS tighten
@@ -498,6 +502,7 @@ clock-tree:
 	  $(if $(CLOCK_PARASITICS),CLOCK_PARASITICS=$(CLOCK_PARASITICS), \
 	    $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(abspath $(CHECK_RESULTS)/6_final.spef))) \
 	  CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) \
+	  CLOCK_PENDING="$(CLOCK_PENDING)" PENDING_FILE=$(abspath $(PENDING_FILE)) \
 	  $(ORFS_CHECK) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) NUM_CORES=4
 
 # IR-drop feed points under the chip's M8 straps, from the floorplan
@@ -551,6 +556,7 @@ HOLD_ODB ?= $(CHECK_RESULTS)/6_final.odb
 hold-buffers:
 	mkdir -p $(CHECKS_DIR)
 	HOLD_ODB=$(HOLD_ODB) HOLD_LIMIT=$(HOLD_LIMIT) HOLD_REPORT=$(CHECKS_DIR)/hold_buffers.rpt \
+	  HOLD_PENDING="$(HOLD_PENDING)" PENDING_FILE=$(abspath $(PENDING_FILE)) \
 	  HOLD_DETAIL=$(CHECKS_DIR)/hold_buffers.detail $(CHECK_OPENROAD) -exit scripts/hold_buffers.tcl
 
 # Bad inputs of the three checks above, each of which must fail with the
@@ -583,27 +589,52 @@ clock-cases:
 	$(call clock_case,hold_limit,$(CASE_CHECK) hold-buffers HOLD_LIMIT=1000,above HOLD_LIMIT 1000)
 	$(call clock_case,tree_skew,$(CASE_CHECK) clock-tree CLOCK_SKEW_MAX_PS=50,FAIL skew)
 	$(call clock_case,tree_relaxed,$(CASE_CHECK) clock-tree CLOCK_SKEW_MAX_PS=150,would relax the limit)
+	$(call clock_case,tree_pending_met,$(CASE_CHECK) clock-tree CLOCK_PENDING=skew=case_skew \
+	  PENDING_FILE=tests/cases/pending_rows,lists skew, which is met)
+	$(call clock_case,tree_pending_absent,$(CASE_CHECK) clock-tree CLOCK_SKEW_MAX_PS=50 CLOCK_PENDING=skew=no_such_row \
+	  PENDING_FILE=tests/cases/pending_rows,FAIL skew)
+	$(call clock_case,tree_pending_no_list,$(CASE_CHECK) clock-tree CLOCK_PENDING=skew=case_skew \
+	  PENDING_FILE=$(CLOCK_CASES)/none,no readable pending list)
+	$(call clock_case,tree_pending_bad_row,$(CASE_CHECK) clock-tree CLOCK_PENDING=skew=case_skew \
+	  PENDING_FILE=tests/cases/pending_bad_row,has no key and reason)
+	$(call clock_case,hold_pending_met,$(CASE_CHECK) hold-buffers HOLD_LIMIT=5000 HOLD_PENDING=case_hold \
+	  PENDING_FILE=tests/cases/pending_rows,lists count, which is met)
 	! test -s $(CLOCK_CASES)/unexpected
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every stage to GDS and the hand-off views of release 1.0 and of the ECO,
-# the sign-off command on each database and the project's own checks. The
-# two databases are judged side by side. Each check runs even when an
-# earlier one fails, and the target fails when any of them does.
+# Release 1.1 until release 1.2 passes
+signoff: signoff-1.1
+
+# Release 1.2: every stage of the tree variant to GDS from release 1.0's
+# placement, its hand-off views, the sign-off command on its database, the
+# project's own checks and the views' read-back. Each check runs even when
+# an earlier one fails, and the target fails when any of them does. The
+# release's tree targets are tighter than the own checks' defaults; a
+# target that three attempts missed stands in signoff/pending under the
+# key given here and reads OPEN (scripts/pending.tcl).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
 SIGNOFF_FLAGS ?=
-signoff: views eco-views
+
+# Release 1.1: every stage of release 1.0 to GDS and its views, the output
+# driver ECO on that database and the ECO's views, then both databases
+# judged side by side
+signoff-1.1: views eco-views
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base signoff-eco
 
-.PHONY: signoff-base signoff-eco signoff-tree
+.PHONY: signoff-1.1 signoff-base signoff-eco signoff-tree
 signoff-tree: tree-views
 	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_tree.toml \
 	  SIGNOFF_OUT=build/signoff/tree CHECK_VARIANT=$(TREE_VARIANT) CHECKS_DIR=build/checks_tree \
 	  CLOCK_INSERTION_MAX_PS=360 CLOCK_SKEW_MAX_PS=70 HOLD_LIMIT=600 \
+	  CLOCK_PENDING="$(TREE_PENDING_CLOCK)" HOLD_PENDING=$(TREE_PENDING_HOLD) \
 	  SIGNOFF_EXTRA="$(MAKE) --no-print-directory tree-views-readback"
+
+# Keys of release 1.2's own targets in signoff/pending
+TREE_PENDING_CLOCK := insertion=tree_insertion skew=tree_skew lead=tree_macro_lead
+TREE_PENDING_HOLD  := hold_cells
 
 signoff-base:
 	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN).toml \

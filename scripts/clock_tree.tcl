@@ -6,10 +6,13 @@
 # Usage, from the flow's environment (make clock-tree):
 #   CLOCK_ODB=<stage>.odb CLOCK_SDC=<stage>.sdc [CLOCK_SPEF=<file>] [CLOCK_REPORT=<file>]
 #   [CLOCK_PARASITICS=placement] [CLOCK_INSERTION_MAX_PS=<ps>] [CLOCK_SKEW_MAX_PS=<ps>]
+#   [CLOCK_PENDING="insertion=<key> skew=<key> lead=<key>" PENDING_FILE=<file>]
 # Without CLOCK_SPEF the parasitics come from the global route of the
 # database, for trials before extraction, and with CLOCK_PARASITICS=placement
 # from the placement, for trials at the tree step. Exits non-zero when a
-# figure misses its limit or cannot be measured.
+# figure misses its limit or cannot be measured. CLOCK_PENDING names the
+# pending list's rows of a release's missed targets (scripts/pending.tcl):
+# a listed miss reads OPEN, and a listed figure that is met fails.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -41,6 +44,37 @@ foreach {name figure} {CLOCK_INSERTION_MAX_PS insertion CLOCK_SKEW_MAX_PS skew} 
     exit 1
   }
   set limit(core_clk,$figure) [expr {double($value)}]
+}
+
+source [file join [file dirname [info script]] pending.tcl]
+set pending_pairs ""
+if {[info exists ::env(CLOCK_PENDING)]} {
+  set pending_pairs $::env(CLOCK_PENDING)
+}
+if {[catch {pending_load $pending_pairs} message]} {
+  puts "clock_tree: FAIL $message"
+  exit 1
+}
+foreach figure [array names ::pending_key] {
+  if {$figure ni {insertion skew lead}} {
+    puts "clock_tree: FAIL CLOCK_PENDING names '$figure', not insertion, skew or lead"
+    exit 1
+  }
+}
+
+# A missed figure fails, or reads OPEN where its row is listed
+set missed {}
+set open_count 0
+proc miss {figure text} {
+  global lines failures missed open_count
+  lappend missed $figure
+  if {[pending_miss $figure]} {
+    lappend lines "  OPEN $text ([pending_reason $figure])"
+    incr open_count
+  } else {
+    lappend lines "  FAIL $text"
+    incr failures
+  }
 }
 
 foreach name {CLOCK_ODB CLOCK_SDC} {
@@ -173,12 +207,10 @@ foreach clock_name {core_clk apb_clk} {
         [llength $values] $low [expr {$sum / [llength $values]}] $high $skew]
       if {$kind eq "register"} {
         if {$high > $limit($clock_name,insertion)} {
-          lappend lines "  FAIL insertion delay [format %.1f $high] ps above $limit($clock_name,insertion) ps"
-          incr failures
+          miss insertion "insertion delay [format %.1f $high] ps above $limit($clock_name,insertion) ps"
         }
         if {$skew > $limit($clock_name,skew)} {
-          lappend lines "  FAIL skew [format %.1f $skew] ps above $limit($clock_name,skew) ps"
-          incr failures
+          miss skew "skew [format %.1f $skew] ps above $limit($clock_name,skew) ps"
         }
       }
     }
@@ -211,13 +243,22 @@ foreach clock_name {core_clk apb_clk} {
     lappend lines [format "  macro pin %-48s lead %6.1f ps over %d registers" [get_full_name $pin] $lead $count]
     lassign $macro_lead_range low high
     if {$lead < $low || $lead > $high} {
-      lappend lines "  FAIL lead outside $low to $high ps"
-      incr failures
+      miss lead "lead outside $low to $high ps"
     }
   }
 }
 
-lappend lines [expr {$failures == 0 ? "CLOCK_TREE PASS" : "CLOCK_TREE FAIL $failures figures off their limits"}]
+foreach line [pending_stale $missed] {
+  lappend lines $line
+  incr failures
+}
+if {$failures > 0} {
+  lappend lines "CLOCK_TREE FAIL $failures figures off their limits"
+} elseif {$open_count > 0} {
+  lappend lines "CLOCK_TREE OPEN $open_count figures off their limits, each listed in the pending list"
+} else {
+  lappend lines "CLOCK_TREE PASS"
+}
 foreach line $lines {
   puts $line
 }

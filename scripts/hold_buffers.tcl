@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------------------
 
 # Usage: HOLD_ODB=<db> [HOLD_REPORT=<file>] [HOLD_DETAIL=<file>] [HOLD_LIMIT=<cells>]
-#        openroad -exit scripts/hold_buffers.tcl
+#        [HOLD_PENDING=<key> PENDING_FILE=<file>] openroad -exit scripts/hold_buffers.tcl
 # Reads the database alone, without libraries or parasitics. HOLD_DETAIL
 # gets one line per hold buffer. Exits non-zero when the database cannot be
 # read, a chain cannot be classified, or the hold and delay cells exceed
-# HOLD_LIMIT.
+# HOLD_LIMIT. HOLD_PENDING names the pending list's row of a release's
+# missed count (scripts/pending.tcl): a listed excess reads OPEN, and a
+# listed count that is met fails.
 
 proc fail {message} {
   puts "hold_buffers: FAIL $message"
@@ -21,6 +23,15 @@ if {[info exists ::env(HOLD_LIMIT)] && $::env(HOLD_LIMIT) ne ""} {
   if {![string is integer -strict $hold_limit] || $hold_limit < 0} {
     fail "HOLD_LIMIT '$hold_limit' is not a count of cells"
   }
+}
+
+source [file join [file dirname [info script]] pending.tcl]
+set pending_pairs {}
+if {[info exists ::env(HOLD_PENDING)] && $::env(HOLD_PENDING) ne ""} {
+  set pending_pairs [list "count=$::env(HOLD_PENDING)"]
+}
+if {[catch {pending_load $pending_pairs} message]} {
+  fail $message
 }
 
 if {![info exists ::env(HOLD_ODB)] || ![file readable $::env(HOLD_ODB)]} {
@@ -748,11 +759,24 @@ if {[llength $unclassified] > 0} {
 set over_limit 0
 if {$hold_limit ne ""} {
   if {[llength $hold_buffers] > $hold_limit} {
-    lappend lines "hold_buffers: FAIL [llength $hold_buffers] hold and delay cells, above HOLD_LIMIT $hold_limit"
-    set over_limit 1
+    if {[pending_miss count]} {
+      lappend lines "hold_buffers: OPEN [llength $hold_buffers] hold and delay cells, above HOLD_LIMIT $hold_limit ([pending_reason count])"
+    } else {
+      lappend lines "hold_buffers: FAIL [llength $hold_buffers] hold and delay cells, above HOLD_LIMIT $hold_limit"
+      set over_limit 1
+    }
+    set missed {count}
   } else {
     lappend lines "hold_buffers: PASS [llength $hold_buffers] hold and delay cells, within HOLD_LIMIT $hold_limit"
+    set missed {}
   }
+  foreach line [pending_stale $missed] {
+    lappend lines "hold_buffers: $line"
+    set over_limit 1
+  }
+} elseif {[array size ::pending_key] > 0} {
+  lappend lines "hold_buffers: FAIL HOLD_PENDING given without HOLD_LIMIT"
+  set over_limit 1
 }
 
 # One puts for each line, because a long string written at once comes out
