@@ -605,9 +605,6 @@ clock-cases:
 # Sign-off
 # ============================================================================
 
-# Release 1.1 until release 1.2 passes
-signoff: signoff-1.1
-
 # Release 1.2: every stage of the tree variant to GDS from release 1.0's
 # placement, its hand-off views, the sign-off command on its database, the
 # project's own checks and the views' read-back. Each check runs even when
@@ -617,6 +614,7 @@ signoff: signoff-1.1
 # key given here and reads OPEN (scripts/pending.tcl).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
 SIGNOFF_FLAGS ?=
+signoff: signoff-tree
 
 # Release 1.1: every stage of release 1.0 to GDS and its views, the output
 # driver ECO on that database and the ECO's views, then both databases

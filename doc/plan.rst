@@ -677,13 +677,36 @@ Long-leaf copies, 16            0.15         more copies (72 in run C9),      no
                                              since smaller leaves pass 50 ps
 ==============================  ===========  ===============================  ===========
 
-The long-leaf copies of section 10.3 follow the pads, and spread the
-arrivals again. The clock gates stay single, and are placed at the centre of their
+The clock gates stay single, and are placed at the centre of their
 registers. A copy of each gate for each group of registers (run x4) gave
-every copy a tree root of its own, and raised clock power by half. Pads of
-BUFx2 ahead of the drivers of early leaves bring each leaf's mean arrival
-within 12 ps of the 75th percentile of all leaves, and cost about 0.2 mW.
-The output drivers of section 14.4 are placed by this step, not by an ECO.
+every copy a tree root of its own, and raised clock power by half.
+
+The leaves are then rebuilt from the slew, ahead of the pads (run record
+2.30). Each leaf driver stands at the centre of its registers, and is
+sized up in its flavour (BUFx4f, x6f, x8, x12) until its slew at a
+register clock pin is within 45 ps at SS on placement parasitics; a leaf
+still over it at BUFx12 is halved, and its second half gets a copy of the
+driver fed from the same net. The long-leaf copies of section 10.3 then
+find no leaf over their 50 ps, so none is added: in run z8 they had fed a
+gate's leaves from the gate's own output and put 120 ps on its registers.
+
+The levels above the leaves are built in SLVT and the leaf drivers in
+LVT. The flavour sets the insertion delay: at the tree step a tree in LVT
+reached the registers 85 ps sooner than one in RVT, and one in SLVT 75 ps
+sooner again, for 1% and 13% more clock power at TT. SLVT above LVT
+leaves kept most of that for 4.6% over LVT (run z10). Cells of the clock
+network keep their flavour in the recovery stage of section 16, and the
+tree's cells count in the Vt mix.
+
+Pads of BUFx2 ahead of the drivers of early leaves bring each leaf's mean
+arrival within 12 ps of the 75th percentile of all leaves, and cost about
+0.2 mW. The output drivers of section 14.4 are placed by this step, not by
+an ECO.
+
+The descriptor port registers stay on their leaves. Taken onto drivers of
+their own fed from higher levels (runs z12 and z13), they slowed the
+levels that fed them and needed hold delay on their paths onward, and
+the hold cells rose.
 
 
 11 Resets
@@ -1014,7 +1037,8 @@ S2 such a rail, fed only from its left end, dropped 114 mV at its far cells.
 ========================
 
 RVT is the primary threshold, for flops, clock buffers, hold buffers, ties and
-fill. Synthesis maps logic to RVT and LVT, SLVT is used only by timing repair,
+fill. Release 1.2 builds its clock tree in SLVT above LVT leaf drivers
+(section 10.4), about 800 cells or 1.6% of the placed logic cells. Synthesis maps logic to RVT and LVT, SLVT is used only by timing repair,
 and a recovery step on the routed database swaps LVT and SLVT cells back to
 RVT wherever every path through the cell keeps 25 ps of setup slack at SS.
 Cells of the clock network keep their threshold. A swap to RVT only slows a

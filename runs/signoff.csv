@@ -35,3 +35,22 @@ narok_tad-eco,setup_slack_ns,0.011137
 narok_tad-eco,synth_cells,39276
 narok_tad-eco,timed_endpoints,30935
 narok_tad-eco,wire_length_um,223914
+narok_tad-tree,bench_accepted,10300
+narok_tad-tree,bench_cycles,10560
+narok_tad-tree,bench_latency_cycles,14
+narok_tad-tree,bench_windows_closed,65
+narok_tad-tree,cell_area_um2,6058.49
+narok_tad-tree,core_area_um2,19166.3
+narok_tad-tree,descriptor_rate,1
+narok_tad-tree,die_area_um2,20407.3
+narok_tad-tree,excepted_endpoints,336
+narok_tad-tree,exceptions,17
+narok_tad-tree,hold_slack_ns,0.009486
+narok_tad-tree,max_delays_ns,10.889
+narok_tad-tree,period_ns,0.889
+narok_tad-tree,power_mw,99.5542
+narok_tad-tree,power_outside_macros_mw,19.8446
+narok_tad-tree,setup_slack_ns,0.010104
+narok_tad-tree,synth_cells,39276
+narok_tad-tree,timed_endpoints,30935
+narok_tad-tree,wire_length_um,222666
