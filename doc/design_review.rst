@@ -134,12 +134,12 @@ those of the flow.
 |     | and the port buffers stood 50 to 111 um  |          |                                    |                          |
 |     | from their pins.                         |          |                                    |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| F6  | Release 1.1 drew 9.55 mW in its clock    | medium   | Release 1.2 builds the tree on     | Trials T4, tree run C9,  |
-|     | network, 41% of the power outside the    |          | BUFx4f to BUFx12 with BUFx12 net   | routed run E13 and its   |
-|     | macros, and its repair added 1,143       |          | roots, leaves of 30 registers      | sign-off S11 (open)      |
-|     | hold and delay cells. Each of the 44     |          | within 40 um, no dummy loads, and  |                          |
-|     | gated nets had its own tree of BUFx24    |          | pads on early leaves. Open: skew   |                          |
-|     | and BUFx12 over its lane, and the        |          | and hold cells rose with it, and   |                          |
-|     | leaves served 16 registers on average.   |          | sign-off S11 failed on             |                          |
-|     |                                          |          | clock slew at 75.8 ps.             |                          |
+| F6  | Release 1.1 drew 9.55 mW in its clock    | medium   | Release 1.2 builds the tree with   | Trials T4 and T5, tree   |
+|     | network, 41% of the power outside the    |          | BUFx12 net roots and no dummy      | run C10, routed run E14  |
+|     | macros, and its repair added 1,143       |          | loads; leaf drivers at their       | and its sign-off S12:    |
+|     | hold and delay cells. Each of the 44     |          | registers, sized to 45 ps of slew, | 6.26 mW, 57.3 ps skew,   |
+|     | gated nets had its own tree of BUFx24    |          | long leaves split; SLVT above LVT  | 328.9 ps insertion.      |
+|     | and BUFx12 over its lane, and the        |          | leaves; pads on early leaves.      | Open: 816 hold cells,    |
+|     | leaves served 16 registers on average.   |          |                                    | one macro lead of        |
+|     |                                          |          |                                    | 17.7 ps                  |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+

@@ -8,11 +8,99 @@ ASAP7 block, ``narok_tad``, with its nine SRAM macros inside. These notes give
 what chip integration needs to place, connect, clock, power and test it.
 
 Every figure names the run that it comes from. The delivered block is
-release 1.1, the database of ECO run E12. E12 is the database of release 1.0
-with a driver placed at 19 outputs (section 2.4), and no other cell moved.
-The figures are those of run S9, the sign-off of that database with its own
-checks, and of the read-back R2 of its views (section 11.2). S9 gave SIGNOFF
-PASS. The README states whether the delivered database is signed off.
+release 1.2, the database of run E14: the netlist, floorplan, pins, grid
+and placement of release 1.0, with the clock tree built again for power
+and the output drivers of section 2.4 placed by the flow. Its sign-off is
+run S12, and the read-back of its views is R3. Section 0 gives the figures
+that changed with release 1.2. The sections after it give release 1.1, the
+database of ECO run E12 (release 1.0 with a driver placed at 19 outputs),
+signed off in run S9 with the read-back R2; they hold for release 1.2
+unless section 0 says otherwise. The README states whether the delivered
+database is signed off.
+
+
+0 Release 1.2
+=============
+
+0.1 Clock insertion delay and mean arrival
+------------------------------------------
+
+Release 1.2 reaches its registers about 70 ps sooner than release 1.1,
+so the parser's and the steering stage's clocks must be balanced to the
+new figures. The insertion delay from each clock pin to the block's
+registers in mode ``func`` is given in the following table, in the form of
+section 3: the rising ``min_clock_tree_path`` and ``max_clock_tree_path``
+of the release 1.2 views with an ideal edge at the pin and nominal delays,
+and the mean arrival that the port budgets count from, measured by the
+read-back R3 with an ideal edge at the pin and the sign-off derates.
+Mode ``shift`` gave the same figures.
+
+==========  ======  ============  ============  ============  ==========================
+Clock       Corner  Liberty min   Liberty max   Mean arrival  Mean arrival, release 1.1
+==========  ======  ============  ============  ============  ==========================
+core_clk    SS      185.3 ps      274.1 ps      236.1 ps      307.1 ps
+core_clk    FF      113.7 ps      172.6 ps      149.3 ps      178.2 ps
+apb_clk     SS      50.9 ps       62.6 ps       56.7 ps       77.9 ps
+apb_clk     FF      32.9 ps       41.1 ps       37.1 ps       47.1 ps
+==========  ======  ============  ============  ============  ==========================
+
+With the sign-off SDC's ``BUFx2_ASAP7_75t_R`` on the clock pin, sign-off
+(S12) measured the mean arrival of ``core_clk`` at 274 ps at SS, 203 ps at
+TT and 164 ps at FF, and of ``apb_clk`` at 78, 57 and 46 ps (365.4, 259.5
+and 199.6 ps, and 108.8, 77.0 and 59.1 ps, in release 1.1, section 2.2).
+The clock-tree check of S12, with that driver in place and on the
+extracted parasitics, gave the following arrivals at the register clock
+pins, late at SS and early at FF.
+
+==========  ======  =========  ========  ========  ========  ========
+Clock       Corner  Registers  Minimum   Mean      Maximum   Skew
+==========  ======  =========  ========  ========  ========  ========
+core_clk    SS      6,959      271.6 ps  295.0 ps  328.9 ps  57.3 ps
+core_clk    FF      6,959      131.2 ps  147.7 ps  167.7 ps  36.5 ps
+apb_clk     SS      90         79.1 ps   84.2 ps   88.7 ps   9.6 ps
+apb_clk     FF      90         37.8 ps   40.5 ps   43.5 ps   5.7 ps
+==========  ======  =========  ========  ========  ========  ========
+
+Release 1.2 holds ``core_clk`` to 360 ps of insertion delay and 70 ps of
+skew. Its 18 macro clock pins lead the registers that drive their inputs
+by 17.7 to 56.5 ps; ``u_lane0/u_state_mem/u_macro/wclk`` at 17.7 ps is below
+the range of 20 to 60 ps and is listed open. Its setup and hold are
+signed off, the lead being the tree's own target.
+
+0.2 Liberty views
+-----------------
+
+The views of release 1.2 agree with the block within 0.7 ps on every
+figure of all four views (R3: 364 setup and 364 hold figures, 62 late
+clock-to-output figures each). Their optimism over the block's sign-off
+timing in mode ``func``, in the form of section 2.3, is given below; mode
+``shift`` gave the same largest amounts.
+
+============================  ========  ========  ==========================================
+Optimism of the view          SS        FF        Port, SS and FF
+============================  ========  ========  ==========================================
+Input setup margin            27.7 ps   13.9 ps   ``apb_paddr[8]``, ``desc_valid``
+Input hold margin             22.8 ps   13.0 ps   ``scan_in[7]``, ``desc_src_addr[99]``
+Clock-to-output, late         31.9 ps   17.7 ps   ``desc_ready``, ``scan_out[11]``
+Clock-to-output, early        79.6 ps   39.5 ps   ``desc_ready``
+============================  ========  ========  ==========================================
+
+0.3 Power and threshold mix
+---------------------------
+
+At the bench's workload sign-off (S12) reads 99.55 mW, 79.71 mW of it in
+the macros and 19.84 mW outside them; the clock network draws 6.26 mW
+(9.55 mW in release 1.1). The clock tree is built in SLVT above LVT leaf
+drivers; the database has 0.61% SLVT, 3.67% LVT and 95.72% RVT cells.
+Static IR drop is 1.74% at most.
+
+0.4 Hand-off
+------------
+
+``make signoff`` writes the views of release 1.2 to ``build/handoff_tree/``
+with the same file names as section 11, and reads them back
+(``make tree-views-readback``). The views of release 1.1 stay in
+``build/handoff_eco/`` (``make signoff-1.1``).
 
 
 1 Outline

@@ -1,8 +1,9 @@
-============================
-Narok-TAD View Read-back, R2
-============================
+=========================
+Narok-TAD View Read-back
+=========================
 
-R2 is the read-back of the views of release 1.1, written by
+R3 is the read-back of the views of release 1.2 and is recorded in section
+0. R2 is the read-back of the views of release 1.1, written by
 ``make eco-views`` from the database of ECO run E12 into
 ``build/handoff_eco/``. ``make eco-views-readback`` read them back against
 that database and its sign-off run S9, with nothing rebuilt, as part of
@@ -14,6 +15,50 @@ The read-back R1 of the views of release 1.0 came first and is recorded in
 section 4. It found the cause of the missing scan-port figures of mode
 ``shift`` and the wrong reference registers of the resolved SDC, and both
 were mended before E12's views were written.
+
+
+0 Release 1.2 views, R3
+=======================
+
+R3 read back the views of release 1.2, written by ``make tree-views`` from
+the database of run E14 into ``build/handoff_tree/``, against that database
+and its sign-off run S12, as part of ``make signoff-tree`` (the checks of
+section 1). Every check passed::
+
+    Pins: 436, matching the database's ports in direction, layer and shape
+    Netlist: 39817 instances linked, 9 macros, 434 ports
+    Nets: 40756 of 40756 compared by driver, 0 differing, 0 with more than one driver, 0 ports on another net
+    readback_physical: PASS
+
+The netlist check now also compares the driver of every net and the net of
+every port with the database. The four Liberty views agreed with the flat
+block on all 364 setup, 364 hold and 62 late clock-to-output figures, the
+largest difference 0.682 ps (late, ``verdict_group[1]``). Both SPEF files
+annotated all 40,754 nets, and the four resolved SDC files matched
+sign-off's 1,720 budgets each with 0.000 ps of difference. The mean clock
+arrivals at the registers, with an ideal edge at the pin and the sign-off
+derates, were 236.1 ps at SS and 149.3 ps at FF on ``core_clk`` and 56.7
+and 37.1 ps on ``apb_clk``.
+
+``make readback-cases`` then ran on the same views and sign-off run, and
+each bad input failed as the case expects, with the resolved SDC cases
+filled with S12's reference register
+(``u_lane2/u_entropy_check/band_sum_m1[21]$_DFF_P_/CLK`` at SS). The
+double-driven netlist is generated from the hand-off netlist by
+``tests/cases/readback_double_driver.tcl``, which joins the input net of
+the first three output drivers to their output net::
+
+    fault: net u_lane0/u_clear_queue/_0010_ has 2 drivers in the netlist: output_driver_1/Y, u_lane0/u_clear_queue/allocate_pointer[0]$_SDFFE_PN0P_/QN
+    fault: net u_lane0/u_state_update/_0170_ has 2 drivers in the netlist: output_driver_2/Y, u_lane0/u_state_update/history_sum[0][0]$_DFF_P_/QN
+    fault: net u_lane1/u_count_update/_0157_ has 2 drivers in the netlist: output_driver_0/Y, u_lane1/u_count_update/u_word[96]$_DFF_P_/QN
+    === failed as expected: case double_driver, every fault on 'fault: net '
+
+In release 1.2 other cells read an output driver's input net too, so the
+generator first matched an inverter that reads it; it now takes only the
+driver instance of the same index, and ends an escaped net name with a
+space. On release 1.1's netlist it joins the same three nets as before
+(``apb_prdata[11]``, ``[15]`` and ``[16]``); the read-back cases were not
+run again on release 1.1's views after that change.
 
 
 1 What was run
@@ -352,10 +397,10 @@ reported on their own line, which is what the case looks for.
   against S8. Its two resolved SDC cases name S8's ``core_clk`` register at
   SS, which S9 no longer chose, so against S9 the budget case would also
   fail on the register and would no longer show the moved budget alone.
-- The netlist check compares counts of instances, macros and ports only. The
-  netlist of S9a, in which the 19 output nets had two drivers each, passed
-  it with ``Netlist: 40957 instances linked, 9 macros, 434 ports``. Sign-off's
-  structure and equivalence checks found the fault.
+- In R1 and R2 the netlist check compared counts of instances, macros and
+  ports only, and the netlist of S9a, in which the 19 output nets had two
+  drivers each, passed it. Since R3 it also compares each net's drivers
+  and each port's net (section 0); it does not compare loads.
 - The early clock-to-output is reported as optimism only, 87.3 ps at SS and
   41.6 ps at FF on ``desc_ready``, because a view has one table for both.
 - Sign-off also times TT, at which no view or resolved file is written.

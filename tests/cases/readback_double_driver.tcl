@@ -20,7 +20,13 @@ close $handle
 
 # New drivers and their ports, by the ECO's index
 set drivers {}
-foreach {match net index port} [regexp -all -inline {\.A\((output_driver_net_(\d+))\),\s*\.Y\(([^)]+)\)\)} $text] {
+# The driver instance is named with the same index as its input net, since
+# other cells may read that net too (release 1.2's tree step moves an
+# output's existing loads behind the new driver's input)
+foreach {match index net port} [regexp -all -inline {output_driver_(\d+)\s+\(\.A\((output_driver_net_\d+)\),\s*\.Y\(([^)]+)\)\)} $text] {
+  if {$net ne "output_driver_net_$index"} {
+    continue
+  }
   lappend drivers [list $index $net [string trim $port]]
 }
 set drivers [lsort -integer -index 0 $drivers]
@@ -31,7 +37,9 @@ if {[llength $drivers] < $count} {
 
 foreach driver [lrange $drivers 0 [expr {$count - 1}]] {
   lassign $driver index net port
-  set joined [regsub -all "\\(\\s*$net\\s*\\)" $text "($port)" text]
+  # An escaped name ends at white space
+  set name [expr {[string index $port 0] eq "\\" ? "$port " : $port}]
+  set joined [regsub -all "\\(\\s*$net\\s*\\)" $text "($name)" text]
   if {$joined < 2} {
     puts stderr "readback_double_driver: $net has $joined connections, the old driver and the new one expected"
     exit 1
