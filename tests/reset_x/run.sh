@@ -16,8 +16,10 @@ done
 
 if [ "${design##*.}" = "v" ]; then
   # Gate-level netlist. The kit models RVT cells only, and the LVT and SLVT
-  # cells have the same function, so their RVT twins stand in.
-  work="build/reset_x/netlist"
+  # cells have the same function, so their RVT twins stand in. Each netlist
+  # gets a folder named after its own folder (the flow variant), because
+  # make signoff-1.1 simulates two netlists at once.
+  work="build/reset_x/netlist/$(basename "$(dirname "$design")")"
   mkdir -p "$work"
   [ -f "$design" ] || { echo "RESET_X FAIL missing $design"; exit 1; }
   sed -E 's/(_ASAP7_75t_)(SL|L) /\1R /' "$design" > "$work/netlist_rvt.v"
