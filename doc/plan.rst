@@ -673,9 +673,13 @@ Gated levels, 646 buffers       5.71         leaves of up to 30 registers     ab
 Ungated trunk and leaves, 227   2.63         as above                         about 0.5
 Dummy loads, 578, and their     0.73         none                             0.73
 input capacitance
-Long-leaf copies, 16            0.15         more copies (72 in run C9),      none
-                                             since smaller leaves pass 50 ps
+Long-leaf copies, 16            0.15         none: leaf drivers at their      0.15
+                                             registers, sized from the slew
 ==============================  ===========  ===============================  ===========
+
+Run E14 drew 6.26 mW in its clock network at the workload, a saving of
+3.29 mW (run record 2.31); the SLVT and LVT buffers and the larger leaf
+drivers took back about 0.7 mW of the estimates above.
 
 The clock gates stay single, and are placed at the centre of their
 registers. A copy of each gate for each group of registers (run x4) gave
