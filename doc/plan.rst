@@ -679,7 +679,7 @@ Long-leaf copies, 16            0.15         none: leaf drivers at their      0.
 
 Run E14 drew 6.26 mW in its clock network at the workload, a saving of
 3.29 mW (run record 2.31); the SLVT and LVT buffers and the larger leaf
-drivers took back about 0.7 mW of the estimates above.
+drivers took back about 1.1 mW of the 4.4 mW estimated above.
 
 The clock gates stay single, and are placed at the centre of their
 registers. A copy of each gate for each group of registers (run x4) gave
