@@ -17,7 +17,7 @@ by block and the clock tree's cells brown, drawn by
 
 ## Status
 
-Release 1.2 is **signed off**. It is a new place and route of the frozen
+Release 1.2 is **signed off** and is the release to integrate. It is a new place and route of the frozen
 netlist from release 1.0's placement, with the clock tree built again for
 power (flow variant `tree`, `flow/tree/`, sign-off configuration
 `signoff/narok_tad_tree.toml`). Its database E14 (flow commit 69351f9)
@@ -27,9 +27,11 @@ clock network draws 6.26 mW at the bench's workload, against 9.55 mW in
 release 1.1; the block draws 99.55 mW, 19.84 mW of it outside the macros.
 The tree reaches the registers 271.6 to 328.9 ps after the pin at SS with
 57.3 ps of skew. `make signoff` builds and signs off release 1.2 from the
-committed files; its run on a clean clone of the release commit with an
-empty build folder is open (below). The runs are recorded in
-[runs/runs.rst](runs/runs.rst), records 2.28 to 2.31, and the read-back in
+committed files: on a clean clone of the release commit 7f51a5f with an
+empty build folder it passed in one go in 1 h 55 min (6,908 s, run S13, 8
+threads), with the same final netlist as E14, and `signoff run
+signoff/narok_tad_tree.toml --release` then passed on that clone. The runs are recorded in
+[runs/runs.rst](runs/runs.rst), records 2.28 to 2.31, S13 in record 2.33, and the read-back in
 [runs/readback.rst](runs/readback.rst).
 
 Release 1.1 (commit 8e3001b, ECO run E12 on the release 1.0 database,
@@ -104,10 +106,11 @@ Open:
 
 - Release 1.2's hold cells and one macro clock lead (above, and
   `signoff/pending`).
-- Release 1.2 has not yet been signed off from a clean clone in one `make
-  signoff`. The first such run of commit 567d328 lost its ECO stage to the
-  out-of-memory killer while release 1.1 was signed off beside it (record
-  2.32), and a second one, of 7f51a5f, was started on its own.
+- In a clone outside the project's folder, sign-off's lock check has no
+  locked copy to compare and reads N/A (S13); it passed in S12 and with
+  `signoff lock` in the working folder. A first clean-clone run, of
+  567d328, lost its ECO stage to the out-of-memory killer while release
+  1.1 was signed off beside it (record 2.32); S13 ran alone.
 - The setup margin of 10 ps in the recovery stage covers the 4 ps by which
   sign-off timed S4 tighter than the flow's own session at one input port.
   The cause of that difference was not traced; in S12 the flow and sign-off
@@ -136,10 +139,10 @@ carries. The tags `v1.0` and `v1.1` name the same commits where they exist.
 
 | Item | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Commit | 10a3e62 | 8e3001b; later commits change only documents and run records | 7f51a5f (flow files as at 567d328, run in S12); 27071b3 only separates the reset simulation's folders for `make signoff-1.1` |
+| Commit | 10a3e62 | 8e3001b; later commits change only documents and run records | 7f51a5f (flow files as at 567d328, run in S12); later commits change only documents, run records and the reset simulation's folder for `make signoff-1.1` |
 | Database | `6_final.odb` of run S5 (flow commit 4b6b21f), rebuilt unchanged as S8 | the release 1.0 database with the output driver ECO of run E12 (`eco/output_drivers.tcl`) | `6_final.odb` of run E14 (flow commit 69351f9), variant `tree` from release 1.0's placement |
 | Verdict | SIGNOFF PASS (S5, S6, S7; S8 on a new machine), every own check passing | SIGNOFF PASS (S9) for the ECO and for the release 1.0 database it starts from, every own check passing on both | SIGNOFF PASS (S12), every own check passing but the two listed targets, which read OPEN |
-| Release bars | `signoff run signoff/narok_tad.toml --release` passed (S7) | `signoff run signoff/narok_tad_eco.toml --release` passed on a clean clone of 8e3001b (run S10, 30 passed, record 20 of 20), beside a `make signoff` that passed for both databases | `signoff run signoff/narok_tad_tree.toml --release` passed on E14 in the build folder of S12 (29 passed); the clean-clone run of 7f51a5f in one `make signoff` is open (below) |
+| Release bars | `signoff run signoff/narok_tad.toml --release` passed (S7) | `signoff run signoff/narok_tad_eco.toml --release` passed on a clean clone of 8e3001b (run S10, 30 passed, record 20 of 20), beside a `make signoff` that passed for both databases | `make signoff` passed in one go on a clean clone of 7f51a5f with an empty build folder in 1 h 55 min (run S13), and `signoff run signoff/narok_tad_tree.toml --release` passed on that clone (28 passed, lock N/A there) and on E14 in the build folder of S12 (29 passed) |
 | Views | `make views`, in `build/handoff/` | `make eco-views`, in `build/handoff_eco/` | `make tree-views`, in `build/handoff_tree/` |
 | View read-back | fails: late clock-to-output of 6 to 11 outputs 2.0 to 8.7 ps short (the cause of F5) | passes: LEF and netlist, four Liberty views (790 figures each, 0 beyond 2 ps), both SPEF files, four plain SDC files (1,720 budgets each against sign-off) | passes (R3): LEF and netlist with each net's drivers, four Liberty views (0.7 ps at most), both SPEF files, four plain SDC files (1,720 budgets each, 0.000 ps) |
 
