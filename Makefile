@@ -210,6 +210,101 @@ tree-views-readback: tree-views
 	  VIEWS_WORK=build/views_tree READBACK=build/views_readback_tree READBACK_SIGNOFF=build/signoff/tree
 
 # ============================================================================
+# Release 1.3: alarm hold-off, a functional ECO on release 1.2's database
+# ============================================================================
+
+# The RTL, model and testbench of release 1.2 stay as they are. The change
+# is eco/alarm_holdoff.patch, applied to a copy in HOLDOFF_SOURCE, whose
+# synthesis is the netlist that sign-off proves the ECO against. The ECO
+# adds the logic of eco/alarm_holdoff_delta.v to release 1.2's final
+# database and routes only the nets that it touches.
+HOLDOFF_VARIANT := holdoff
+HOLDOFF_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(HOLDOFF_VARIANT)
+HOLDOFF_SOURCE  := build/holdoff/source
+HOLDOFF_DELTA   := build/holdoff/delta
+HOLDOFF_PATCH   := eco/alarm_holdoff.patch
+HANDOFF_HOLDOFF := build/handoff_holdoff
+
+ORFS_HOLDOFF = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=flow/holdoff/config.mk \
+                 WORK_HOME=$(WORK_HOME) \
+                 FLOW_VARIANT=$(HOLDOFF_VARIANT) \
+                 HOLDOFF_SOURCE=$(abspath $(HOLDOFF_SOURCE)) \
+                 HOLDOFF_DELTA_DIR=$(abspath $(HOLDOFF_DELTA)) \
+                 DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+HOLDOFF_COPIED := $(RTL_FILES) $(sort $(wildcard model/*.py tb/*.sv tb/models/*.sv tests/cases/*.hex)) design.json
+
+.PHONY: holdoff-source holdoff-synth holdoff-delta holdoff-edit holdoff-repair holdoff-finish holdoff-views \
+        holdoff-views-readback do-holdoff-synth do-holdoff-edit
+
+# The patched copy, with a design description whose paths lead into it
+holdoff-source:
+	rm -rf $(HOLDOFF_SOURCE)
+	mkdir -p $(HOLDOFF_SOURCE)
+	cp -r --parents $(HOLDOFF_COPIED) tests/test_model.py $(HOLDOFF_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(HOLDOFF_SOURCE) < $(HOLDOFF_PATCH)
+	cd $(HOLDOFF_SOURCE) && python3 model/gen_vectors.py --output tests/cases holdoff
+	python3 eco/design_copy.py $(HOLDOFF_SOURCE)/design.json $(HOLDOFF_SOURCE) $(HOLDOFF_SOURCE)/design_copy.json
+
+holdoff-synth:
+	$(STAGE) holdoff_synth "" "$(HOLDOFF_PATCH) $(HOLDOFF_COPIED) flow/holdoff/config.mk flow/config.mk flow/narok_tad_flow.sdc" \
+	  $(HOLDOFF_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory do-holdoff-synth
+
+do-holdoff-synth: holdoff-source
+	$(ORFS_HOLDOFF) do-yosys-canonicalize do-yosys
+
+# The added logic, mapped as synthesis maps the block, in RVT
+HOLDOFF_DELTA_LIBS := $(foreach part,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz \
+                        OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz, \
+                        -liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(part))
+
+holdoff-delta:
+	$(STAGE) holdoff_delta "" "eco/alarm_holdoff_delta.v" $(HOLDOFF_DELTA)/holdoff_lane_delta.v -- \
+	  $(MAKE) --no-print-directory do-holdoff-delta
+
+.PHONY: do-holdoff-delta
+do-holdoff-delta:
+	mkdir -p $(HOLDOFF_DELTA)
+	for top in holdoff_regs_delta holdoff_lane_delta; do \
+	  yosys -q -l $(HOLDOFF_DELTA)/$$top.log -p "read_verilog eco/alarm_holdoff_delta.v; synth -flatten -top $$top; \
+	    abc $(HOLDOFF_DELTA_LIBS) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -D 889; opt_clean -purge; \
+	    tee -o $(HOLDOFF_DELTA)/$$top.stat stat; write_verilog -noattr $(HOLDOFF_DELTA)/$$top.v" || exit 1; \
+	done
+
+# The edit, placed and routed on a copy of release 1.2's final database,
+# then extracted in a session of its own
+holdoff-edit: tree-finish holdoff-delta
+	$(STAGE) holdoff_edit tree_finish "eco/alarm_holdoff.tcl flow/extract.tcl $(HOLDOFF_DELTA)/holdoff_regs_delta.v \
+	  $(HOLDOFF_DELTA)/holdoff_lane_delta.v" $(HOLDOFF_RESULTS)/5_2_route.spef -- $(MAKE) --no-print-directory do-holdoff-edit
+
+do-holdoff-edit:
+	mkdir -p $(HOLDOFF_RESULTS)
+	rm -f $(HOLDOFF_RESULTS)/5_* $(HOLDOFF_RESULTS)/6_*
+	ln -s $(abspath $(TREE_RESULTS)/6_final.odb) $(HOLDOFF_RESULTS)/5_0_start.odb
+	cp $(TREE_RESULTS)/6_final.sdc $(HOLDOFF_RESULTS)/5_1_grt.sdc
+	$(ORFS_HOLDOFF) run RUN_SCRIPT=$(abspath eco/alarm_holdoff.tcl)
+	EXTRACT_STAGE=5_2_route $(ORFS_HOLDOFF) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+
+# Timing repair of the routed edit, and the fillers
+holdoff-repair: holdoff-edit
+	$(STAGE) holdoff_repair holdoff_edit "eco/holdoff_repair.tcl" $(HOLDOFF_RESULTS)/5_3_fillcell.odb -- \
+	  $(ORFS_HOLDOFF) run RUN_SCRIPT=$(abspath eco/holdoff_repair.tcl)
+
+holdoff-finish: holdoff-repair
+	$(STAGE) holdoff_finish holdoff_repair "flow/final_report.tcl" $(HOLDOFF_RESULTS)/6_final.gds -- \
+	  $(ORFS_HOLDOFF) PRE_FINAL_REPORT_TCL=$(abspath flow/final_report.tcl) do-5_route do-5_route.sdc do-finish do-gds
+
+holdoff-views: holdoff-finish
+	$(STAGE) holdoff_views holdoff_finish "flow/narok_tad.sdc flow/narok_tad_shift.sdc $(VIEWS_SCRIPTS)" \
+	  $(HANDOFF_HOLDOFF)/narok_tad.lef -- \
+	  $(MAKE) --no-print-directory do-views HANDOFF=$(HANDOFF_HOLDOFF) VIEWS_FROM=$(HOLDOFF_RESULTS) VIEWS_WORK=build/views_holdoff
+
+holdoff-views-readback: holdoff-views
+	$(MAKE) --no-print-directory do-views-readback HANDOFF=$(HANDOFF_HOLDOFF) VIEWS_FROM=$(HOLDOFF_RESULTS) \
+	  VIEWS_WORK=build/views_holdoff READBACK=build/views_readback_holdoff READBACK_SIGNOFF=build/signoff/holdoff
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -479,6 +574,7 @@ ORFS_CHECK = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 CHECK_STAGE ?= 3_place
 check-floorplan: $(if $(filter 3_place,$(CHECK_STAGE)),place)
 	CHECK_ODB=$(CHECK_RESULTS)/$(CHECK_STAGE).odb CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=flow/outline.mk \
+	  CHECK_OUTPUT_REACH=$(CHECK_OUTPUT_REACH) \
 	  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # Threshold mix of a stage's database, the signed-off one by default
@@ -524,8 +620,9 @@ ci: check-floorplan
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
 # Four-state reset simulation in Icarus, of the RTL and of the final netlist
+RESET_X_RTL ?= rtl
 reset-x:
-	tests/reset_x/run.sh
+	tests/reset_x/run.sh $(RESET_X_RTL)
 
 reset-x-final:
 	tests/reset_x/run.sh $(CHECK_RESULTS)/6_final.v
@@ -601,6 +698,29 @@ clock-cases:
 	  PENDING_FILE=tests/cases/pending_rows,lists count, which is met)
 	! test -s $(CLOCK_CASES)/unexpected
 
+# Bad input of the floorplan check on a final database, a copy of the
+# database of FLOORPLAN_CASE_VARIANT with one output driver moved out of
+# reach, which must fail with the line given
+FLOORPLAN_CASES        := $(CHECKS_DIR)/floorplan_cases
+FLOORPLAN_CASE_VARIANT ?= $(TREE_VARIANT)
+FLOORPLAN_CASE_ODB     ?= $(WORK_HOME)/results/asap7/$(DESIGN)/$(FLOORPLAN_CASE_VARIANT)/6_final.odb
+
+.PHONY: floorplan-cases
+floorplan-cases:
+	rm -rf $(FLOORPLAN_CASES)
+	mkdir -p $(FLOORPLAN_CASES)
+	CASE_ODB=$(FLOORPLAN_CASE_ODB) CASE_DIR=$(FLOORPLAN_CASES) \
+	  $(CHECK_OPENROAD) -exit tests/cases/floorplan_driver_moved.tcl
+	@echo "=== case driver_moved"; \
+	if $(MAKE) --no-print-directory check-floorplan CHECK_STAGE=6_final CHECK_VARIANT=$(FLOORPLAN_CASE_VARIANT) \
+	     CHECK_RESULTS=$(FLOORPLAN_CASES) OPENROAD="$(CHECK_OPENROAD)" > $(FLOORPLAN_CASES)/driver_moved.log 2>&1; then \
+	  echo "=== NOT FAILED: case driver_moved"; exit 1; \
+	elif grep -F 'FAIL  output_reach' $(FLOORPLAN_CASES)/driver_moved.log; then \
+	  echo "=== failed as expected: case driver_moved"; \
+	else \
+	  tail -5 $(FLOORPLAN_CASES)/driver_moved.log; echo "=== FAILED without 'FAIL  output_reach': case driver_moved"; exit 1; \
+	fi
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -614,7 +734,16 @@ clock-cases:
 # key given here and reads OPEN (scripts/pending.tcl).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
 SIGNOFF_FLAGS ?=
-signoff: signoff-tree
+
+# Release 1.3: release 1.2's database and the ECO on it, signed off one
+# after the other, since two sign-offs beside a router ran out of memory
+# (record 2.32)
+signoff:
+	@status=0; \
+	for target in signoff-tree signoff-holdoff; do \
+	  if $(MAKE) --no-print-directory $$target; then echo "=== passed: $$target"; else echo "=== FAILED: $$target"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Release 1.1: every stage of release 1.0 to GDS and its views, the output
 # driver ECO on that database and the ECO's views, then both databases
@@ -622,7 +751,7 @@ signoff: signoff-tree
 signoff-1.1: views eco-views
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base signoff-eco
 
-.PHONY: signoff-1.1 signoff-base signoff-eco signoff-tree
+.PHONY: signoff-1.1 signoff-base signoff-eco signoff-tree signoff-holdoff
 signoff-tree: tree-views
 	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_tree.toml \
 	  SIGNOFF_OUT=build/signoff/tree CHECK_VARIANT=$(TREE_VARIANT) CHECKS_DIR=build/checks_tree \
@@ -630,13 +759,24 @@ signoff-tree: tree-views
 	  CLOCK_PENDING="$(TREE_PENDING_CLOCK)" HOLD_PENDING=$(TREE_PENDING_HOLD) \
 	  SIGNOFF_EXTRA="$(MAKE) --no-print-directory tree-views-readback"
 
+signoff-holdoff: holdoff-synth holdoff-views
+	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_holdoff.toml \
+	  SIGNOFF_OUT=build/signoff/holdoff CHECK_VARIANT=$(HOLDOFF_VARIANT) CHECKS_DIR=build/checks_holdoff \
+	  CLOCK_INSERTION_MAX_PS=360 CLOCK_SKEW_MAX_PS=70 HOLD_LIMIT=600 RESET_X_RTL=$(HOLDOFF_SOURCE)/rtl \
+	  CLOCK_PENDING="$(HOLDOFF_PENDING_CLOCK)" HOLD_PENDING=$(HOLDOFF_PENDING_HOLD) \
+	  SIGNOFF_EXTRA="$(MAKE) --no-print-directory holdoff-views-readback"
+
+# Keys of release 1.3's own targets in signoff/pending
+HOLDOFF_PENDING_CLOCK := insertion=holdoff_insertion skew=holdoff_skew lead=holdoff_macro_lead
+HOLDOFF_PENDING_HOLD  := holdoff_hold_cells
+
 # Keys of release 1.2's own targets in signoff/pending
 TREE_PENDING_CLOCK := insertion=tree_insertion skew=tree_skew lead=tree_macro_lead
 TREE_PENDING_HOLD  := hold_cells
 
 signoff-base:
 	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN).toml \
-	  SIGNOFF_OUT=build/signoff/full CHECK_VARIANT=base CHECKS_DIR=build/checks
+	  SIGNOFF_OUT=build/signoff/full CHECK_VARIANT=base CHECKS_DIR=build/checks CHECK_OUTPUT_REACH=0
 
 signoff-eco:
 	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml \

@@ -15,7 +15,8 @@ run S12, and the read-back of its views is R3. Section 0 gives the figures
 that changed with release 1.2. The sections after it give release 1.1, the
 database of ECO run E12 (release 1.0 with a driver placed at 19 outputs),
 signed off in run S9 with the read-back R2; they hold for release 1.2
-unless section 0 says otherwise. The README states whether the delivered
+unless section 0 says otherwise. Section 12 gives the changes of release
+1.3, which is not yet signed off. The README states whether the delivered
 database is signed off.
 
 
@@ -764,3 +765,43 @@ holds constant. In mode ``func`` the raw resets are timed only by their
 maximum delays, which the check leaves out. The early clock-to-output is
 reported as optimism only (section 2.3), and the GDS is judged by the DRC
 and LVS of sign-off.
+
+
+12 Release 1.3
+==============
+
+12.1 Register map
+-----------------
+
+Release 1.3 adds the alarm hold-off register given in the following table
+(Narok-TAD Interface Specification, section 6). A lane alarms only from the
+MIN_N-th descriptor of a window on, and EVENT_STATUS[2:0] and ``irq`` follow
+the alarm bits.
+
+======  =============  =====  ======  ==========  ========
+Offset  Name           Field  Access  Reset       Domain
+======  =============  =====  ======  ==========  ========
+0x018   ALARM_HOLDOFF  15:0   RW      0x00000000  core_clk
+======  =============  =====  ======  ==========  ========
+
+Up to release 1.2 the offset 0x018 is not in the register map and every
+access to it ends with ``apb_pslverr``. From release 1.3 it is served. At
+its reset value of 0 the verdicts are those of release 1.2, so software that
+never writes the register sees no other change.
+
+12.2 Layout
+-----------
+
+Release 1.3 is an ECO on the database of release 1.2 (run E14), whose
+sign-off configuration keeps the ports, pins, pin order, outline and
+placement of that database (Narok-TAD Specification, section 19.3). Its 28
+added flops enter the ``core_clk`` scan chains, so the chain lengths of
+section 5 do not hold for it. Its views are written to
+``build/handoff_holdoff/`` by ``make holdoff-views``, with the file names of
+section 11.
+
+12.3 Clock figures
+------------------
+
+The insertion delays and mean arrivals of release 1.3 are given after its
+sign-off run.

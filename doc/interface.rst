@@ -84,16 +84,19 @@ Specification, section 7, and the hashes of its section 8.
 
 #. The count c of bin b of group g becomes min(c + 1, 65535).
 #. N of group g becomes N + 1, and S becomes min(S + inc(c), 2^28 - 1).
-#. The alarm bit of lane l is LANE_ENABLE[l] and abs(T) > NBand, computed from
-   N and S after step 2 and from the baseline and band of lane l and group g.
+#. The alarm bit of lane l is LANE_ENABLE[l] and N >= MIN_N and
+   abs(T) > NBand, computed from N and S after step 2 and from the baseline
+   and band of lane l and group g.
 #. When N is at least W, the window of group g closes after this descriptor.
    The window report is taken (section 8), and the 16 counters, N and S of
    group g read zero for the next descriptor of the group.
 
 The verdict is the group g and the three alarm bits. Every lane sees the same
-N, so the lanes close together. After ``core_rst_n`` every counter, N, S,
-baseline and band is zero. With the registers unchanged, the verdicts do not
-depend on the pattern of ``desc_valid``, on stalls or on idle cycles.
+N, so the lanes close together. MIN_N is the alarm hold-off of section 6.
+With MIN_N = 0 every verdict is that of release 1.2, and with MIN_N above W
+and W unchanged a window raises no alarm. After ``core_rst_n`` every counter,
+N, S, baseline and band is zero. With the registers unchanged, the verdicts do
+not depend on the pattern of ``desc_valid``, on stalls or on idle cycles.
 
 
 3 Descriptor interface
@@ -179,7 +182,7 @@ given in the following table.
 | Read of a core register              | Returns the register over the bridge.          |
 +--------------------------------------+------------------------------------------------+
 | Write to WINDOW, LANE_ENABLE,        | Written in one core cycle, then ends.          |
-| IRQ_ENABLE or a seed                 |                                                |
+| ALARM_HOLDOFF, IRQ_ENABLE or a seed  |                                                |
 +--------------------------------------+------------------------------------------------+
 | Write to WINDOW with bits 15:0 below | Ends with pslverr and has no effect.           |
 | 16                                   |                                                |
@@ -260,6 +263,7 @@ Offset  Name                Access           Reset         Domain
 0x00C   IRQ_ENABLE          RW               0x00000000    core_clk
 0x010   EVENT_STATUS        W1C              0x00000000    core_clk
 0x014   IRQ_STATUS          RO               0x00000000    core_clk
+0x018   ALARM_HOLDOFF       RW               0x00000000    core_clk
 0x020   SEED_GROUP          RW               0x9E3779B9    core_clk
 0x024   SEED_SRC_ADDR       RW               0x85EBCA6B    core_clk
 0x028   SEED_SRC_PORT       RW               0xC2B2AE35    core_clk
@@ -275,6 +279,9 @@ Offset  Name                Access           Reset         Domain
 
 WINDOW resets to 0xFFFF, a legal window, so that traffic waiting at the end of
 initialisation is handled before software has written it.
+
+ALARM_HOLDOFF exists from release 1.3. Up to release 1.2 the offset 0x018 is
+not in the map, and an access to it is refused as section 5.2 gives.
 
 6.2 Fields
 ----------
@@ -307,6 +314,10 @@ The fields are given in the following table.
 | EVENT_STATUS   | 3     | WINDOW      | Set by each window close. Writing 1 clears it.     |
 +----------------+-------+-------------+----------------------------------------------------+
 | IRQ_STATUS     | 3:0   | PENDING     | EVENT_STATUS & IRQ_ENABLE.                         |
++----------------+-------+-------------+----------------------------------------------------+
+| ALARM_HOLDOFF  | 15:0  | MIN_N       | Least N, after the descriptor's own update, at     |
+|                |       |             | which a lane can alarm. Every value is legal, and  |
+|                |       |             | 0 holds no alarm off.                              |
 +----------------+-------+-------------+----------------------------------------------------+
 | SEED_GROUP     | 31:0  | SEED        | Seed of the group hash.                            |
 +----------------+-------+-------------+----------------------------------------------------+
@@ -342,10 +353,11 @@ The fields are given in the following table.
 
 STATUS has no reset value of its own. It shows the state of the core, reads 0
 while the core is in reset, and is not changed by ``apb_rst_n``. A set and a
-clear of one EVENT_STATUS bit in the same core cycle leave the bit set. A
-BASELINE write becomes a configuration operation for one lane and group, and
-reads of BASELINE return the last write that was not refused, not the contents
-of the memory.
+clear of one EVENT_STATUS bit in the same core cycle leave the bit set.
+EVENT_STATUS[2:0] follows the alarm bits of the verdicts, so an alarm that
+MIN_N holds off sets no bit and raises no ``irq``. A BASELINE write becomes a
+configuration operation for one lane and group, and reads of BASELINE return
+the last write that was not refused, not the contents of the memory.
 
 
 7 Interrupt
@@ -652,8 +664,8 @@ each outcome that it names.
 |                                          | stored are kept, so the windows in progress mix    |
 |                                          | the two mappings.                                  |
 +------------------------------------------+----------------------------------------------------+
-| A LANE_ENABLE or IRQ_ENABLE write in     | The new value applies from one switch point on,    |
-| mid-traffic.                             | and to every verdict of a descriptor transferred   |
+| A LANE_ENABLE, ALARM_HOLDOFF or          | The new value applies from one switch point on,    |
+| IRQ_ENABLE write in mid-traffic.         | and to every verdict of a descriptor transferred   |
 |                                          | after the write ends.                              |
 +------------------------------------------+----------------------------------------------------+
 | A write of 1 to an EVENT_STATUS bit in   | Set wins. The bit stays set, and so does irq if it |

@@ -74,11 +74,13 @@ E1     6     Baseline and band resolved, increment table lookup, leading one of
              N, products started
 E2     7     Increment interpolation multiply, log2 table lookup
 E3     8     Increment rounded, log2 interpolation
-A      9     S loop, state write sampled by the macro
+A      9     S loop, state write sampled by the macro, N compared with MIN_N
+             (from release 1.3)
 M1     10    N x log2 N partial products
 M2     11    N x log2 N final, N x baseline and N x band ready
 C1     12    T = N log2 N - S - N x baseline
-C2     13    Alarm = lane enabled and abs(T) > N x band
+C2     13    Alarm = lane enabled and abs(T) > N x band, and from release 1.3
+             N >= MIN_N
 V      14    Verdict register
 =====  ====  ===================================================================
 
@@ -411,7 +413,8 @@ T                   30     Q21.8 signed    exact
 
 The alarm compares the entropy H = log2 N - S / N of the window with the
 baseline, scaled by N so that no divider is needed. A lane alarms when
-abs(N log2 N - S - N baseline) > N band.
+abs(N log2 N - S - N baseline) > N band. From release 1.3 it alarms only when
+N is also at least MIN_N (section 19.2).
 
 7.2 Increment table
 -------------------
@@ -482,7 +485,10 @@ resolved at E1.
     NB    = (N * baseline) << 2        Q20.8, 28 bits
     NBand = (N * band) << 2            Q20.8, 28 bits
     T     = NL - S_new - NB            signed, 30 bits
-    alarm = lane_enable[l] and abs(T) > NBand
+    alarm = lane_enable[l] and N >= min_n and abs(T) > NBand
+
+Here min_n is the field MIN_N of ALARM_HOLDOFF from release 1.3, and 0 in
+earlier releases.
 
 7.5 Rounding, truncation and saturation
 ---------------------------------------
@@ -574,7 +580,8 @@ domain, which keeps the gate open while that reset is asserted. The test enable
 is ``scan_en``. The stage data registers of each lane are gated by the valid
 bit entering the stage, and the core register block by its write strobes. Valid
 bits, counters, state machines and histories that must move every cycle stay on
-the ungated clock.
+the ungated clock. The one gate that the ECO of release 1.3 adds, for the 16
+MIN_N flops, is placed as ``ICGx2_ASAP7_75t_R`` (section 19.3).
 
 10.2 Crossings
 --------------
@@ -1147,7 +1154,9 @@ cover, on each database, a scan shift simulation through every chain, a
 four-state Icarus simulation in which no control output is unknown after
 reset, the utilisation over the L, the clock skew and insertion delay, and
 the Vt mix. The ECO's views are read back against its database and its
-sign-off run, and every figure must agree within 2 ps.
+sign-off run, and every figure must agree within 2 ps. Release 1.2 (section
+10.4) and the ECO of release 1.3 (section 19.3) have sign-off configurations
+of their own with the same limits.
 
 
 18 RTL freeze
@@ -1177,3 +1186,120 @@ Utilisation, synthesised netlist       51.66%, 55.02% placed with the scan
 At 64 segments synthesis gave 38,706 cells, and at 128 it gives 39,276, so the
 range of 32 to 128 cannot reach the estimate. The measured count at 128 is
 the corrected planned size, and the design is neither padded nor cut.
+
+
+19 Release 1.3 alarm hold-off
+=============================
+
+19.1 Fault
+----------
+
+In release 1.2 every group with a written baseline alarms on its first
+descriptors of every window, as long as the baseline exceeds the band, which
+is the normal case. The first descriptor of a window has N = 1, so
+N log2 N = 0, and S = 0 because the increment of a count of 0 is zero
+(section 7.2). T is then -N x baseline, and abs(T) > N x band holds because
+the baseline exceeds the band. For the next few descriptors the entropy of
+the window cannot exceed log2 N, so it stays far below a baseline written
+for a full window and the lane keeps alarming. The number of such alarms is given in record
+2.34 of the Narok-TAD Run Log.
+
+The RTL follows the rule of section 7.4 bit-exactly, so the fault is in the
+rule, and the fix changes the RTL. Section 18 allows an RTL change after the
+freeze when a report, a review or a failing test gives the reason, and
+record 2.34 is that report. Release 1.2 is signed off and placed at the top,
+so the change is made as an ECO on its database (section 19.3).
+
+19.2 Function
+-------------
+
+Release 1.3 adds the register ALARM_HOLDOFF at offset 0x018, with the field
+MIN_N in bits 15:0, reset 0 and on ``core_clk`` like WINDOW (Narok-TAD
+Interface Specification, section 6). A lane alarms only when N after the
+descriptor's own update is at least MIN_N, as section 7.4 gives. With
+MIN_N = 0 the verdicts are those of release 1.2, and with MIN_N above W and
+W unchanged a window raises no alarm. EVENT_STATUS[2:0] and ``irq`` follow
+the alarm bits of the verdicts, so the hold-off quiets them too. Every value
+of MIN_N is legal, so a write is never refused for its value.
+
+MIN_N stands in the core register block behind a clock gate of its own,
+``u_min_n_gate``, which its write strobe opens as WINDOW's does. Each lane
+compares N with MIN_N as the slot enters A, and the one-bit result follows
+the slot to the alarm register at C2. The registers that carry it in each
+lane's ``u_entropy_check`` are given in the following table. Each is on the
+gated clock of its stage.
+
+==========  =====  ====  ======================================================
+Register    Stage  Edge  Content
+==========  =====  ====  ======================================================
+admit_a     A      9     N >= MIN_N
+admit_m1    M1     10    admit_a
+admit_m2    M2     11    admit_m1
+admit_c1    C1     12    admit_m2
+alarm       C2     13    lane_enable && admit_c1 && (above_band || below_band)
+==========  =====  ====  ======================================================
+
+No stage is added, so the latency stays at 14 cycles and the throughput is
+unchanged. Because the slots reach A in the order of transfer, a MIN_N write
+in mid-traffic switches between two descriptors, and every descriptor
+transferred after the write ends uses the new value (Narok-TAD Interface
+Specification, section 10).
+
+19.3 ECO
+--------
+
+The RTL, model, testbench and flow scripts of release 1.2 stay as they are,
+so that make still rebuilds its database. The change to the RTL, model and
+testbench is the patch ``eco/alarm_holdoff.patch``, which make applies to a
+copy in ``build/holdoff/source``. That copy is synthesised, and sign-off's
+equivalence check proves the ECO's database against its netlist.
+
+The ECO edits the final database of release 1.2, that of run E14. The added
+logic is held in ``eco/alarm_holdoff_delta.v`` as two small modules, one for
+the register block and one for a lane, which Yosys and ABC map to RVT
+cells. ``eco/alarm_holdoff.tcl`` then adds the following cells.
+
+- 28 scan flops, named as the patched RTL's synthesis names them. They are
+  ``u_core_regs/min_n[0]`` to ``[15]``, and admit_a, admit_m1, admit_m2 and
+  admit_c1 in ``u_entropy_check`` of each lane.
+- One clock gate, ``ICGx2_ASAP7_75t_R`` as
+  ``u_core_regs/u_min_n_gate.u_cell``, on the clock of the register block's
+  nearest gate.
+- The 157 mapped cells, 61 in the register block and 32 in each lane.
+
+Every start cell is locked. The new cells are legalised in free sites near
+their nets, a site apart from their neighbours. Each new flop enters the
+``core_clk`` scan chain of its nearest scan flop, just ahead of it, so the
+chains no longer have the even lengths of section 13.2. Only the nets that
+the ECO touches lose their wires and are routed again.
+``eco/holdoff_repair.tcl`` then repairs timing on the routed and extracted
+database, on paths below 10 ps of setup or 2 ps of hold only, legalises and
+routes the repair cells, and puts back the fillers.
+
+The ECO's own estimate of the cells that it adds is given in the following
+table.
+
+======================================================  =====
+Part                                                    Cells
+======================================================  =====
+Registers, 16 of MIN_N and 4 in each lane               28
+Clock gate                                              1
+Mapped logic, register block                            61
+Mapped logic, three lanes of 32                         96
+Timing repair, at most                                  14
+Total                                                   200
+======================================================  =====
+
+The goal of release 1.3 is at most twice that estimate, 400 added cells,
+with no start cell moved or removed. The ECO has its own sign-off
+configuration, ``signoff/narok_tad_holdoff.toml``, with the locked limits and
+a ``[frozen]`` table that keeps the ports, pins, pin order, outline and
+placement of release 1.2's final database.
+
+The same script makes a third attempt at release 1.2's open macro clock
+lead. In E14 ``u_lane0/u_state_mem/u_macro/wclk`` led its registers by
+17.7 ps at SS, below the 20 to 60 ps of section 10.3, and E13 had missed the
+range on the high side at 64.5 ps. The ECO moves the pin to the input net
+of its feed buffer, the earliest tap after the macro pads, and leaves that
+buffer in place without a load, because the ECO removes no start cell. The
+lead that this gives is measured by the sign-off run of release 1.3.

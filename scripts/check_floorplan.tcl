@@ -574,6 +574,69 @@ result [expr {[llength $misplaced] == 0}] pin_sides \
   "$pin_count pins, [llength $misplaced] off their side [lrange $misplaced 0 5]"
 
 # ============================================================================
+# Output drivers
+# ============================================================================
+
+# The specification's reach, from the centre of the driver's output pin to
+# the centre of the port pin along both axes. The drivers are placed by the
+# tree step after placement, so only a final database is judged, and the
+# stage is taken from the database's file name.
+set reach_um 10.0
+set stage [file rootname [file tail $::env(CHECK_ODB)]]
+
+# Release 1.0 is the database whose drivers release 1.1 moved, and its
+# sign-off passes CHECK_OUTPUT_REACH=0.
+if {$stage ne "6_final"} {
+  report output_reach "not judged on $stage, the drivers are placed after it"
+} elseif {[info exists ::env(CHECK_OUTPUT_REACH)] && $::env(CHECK_OUTPUT_REACH) eq "0"} {
+  report output_reach "not judged, CHECK_OUTPUT_REACH=0 (release 1.0, whose outputs release 1.1 drives)"
+} else {
+  set output_names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend output_names [$bterm getName]
+    }
+  }
+  set far_outputs {}
+  set output_lines {}
+  foreach name [lsort -dictionary $output_names] {
+    set bterm  [$block findBTerm $name]
+    set net    [$bterm getNet]
+    set driver NULL
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          break
+        }
+      }
+    }
+    set bpins [$bterm getBPins]
+    if {$driver eq "NULL" || [llength $bpins] == 0} {
+      set missing [expr {$driver eq "NULL" ? "no driver" : "no pin"}]
+      lappend far_outputs "$name ($missing)"
+      lappend output_lines [format "      %-22s %s" $name $missing]
+      continue
+    }
+    set pin    [lindex [[lindex $bpins 0] getBoxes] 0]
+    set output [$driver getBBox]
+    set distance [expr {(abs(([$pin xMin] + [$pin xMax]) / 2 - ([$output xMin] + [$output xMax]) / 2) +
+                         abs(([$pin yMin] + [$pin yMax]) / 2 - ([$output yMin] + [$output yMax]) / 2)) * $um}]
+    set inst [$driver getInst]
+    if {$distance > $reach_um} {
+      lappend far_outputs [format "%s (%.1f um)" $name $distance]
+    }
+    lappend output_lines [format "      %-22s %-44s %-24s %6.1f um" $name [$inst getName] [[$inst getMaster] getName] $distance]
+  }
+  result [expr {[llength $far_outputs] == 0}] output_reach \
+    [format "%d outputs, %d beyond %.1f um of their pin or without a driver %s" \
+    [llength $output_names] [llength $far_outputs] $reach_um [lrange $far_outputs 0 4]]
+  foreach line $output_lines {
+    puts $line
+  }
+}
+
+# ============================================================================
 # Macros
 # ============================================================================
 

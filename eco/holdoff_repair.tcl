@@ -1,0 +1,197 @@
+# ----------------------------------------------------------------------------
+# holdoff_repair.tcl
+# Timing repair and fillers after the hold-off ECO
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+
+# Parasitics of the routed edit, from extract.tcl in a session of its own
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
+
+proc report_slack {label} {
+  puts [format "%-22s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+report_slack "routed edit"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap input_pins} -digits 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Release 1.2 left 10.1 ps of setup and 9.5 ps of hold. Setup is repaired
+# to setup_margin_ps, which keeps the 5 ps that sign-off must see with the
+# 4 ps gap of record S4 covered, and hold to hold_margin_ps. Paths already
+# at or above the margins are not touched, so only the edit's paths change.
+set setup_margin_ps 10.0
+set hold_margin_ps  2.0
+
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [$::block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
+}
+set before [placement_snapshot]
+
+source $::env(FASTROUTE_TCL)
+set halo [expr {round(2.0 * $dbu)}]
+set steering {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach layer_name {M5 M6 M7} {
+      lappend steering [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+        [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+}
+global_route -start_incremental
+
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+}
+if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
+  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+}
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+# Only new and resized cells move, a site apart from their neighbours
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Repair cells added or changed: [llength $changed]"
+
+if {[llength $changed]} {
+  foreach cell [get_cells -hierarchical *] {
+    set timing_cell([[sta::sta_to_db_inst $cell] getName]) $cell
+  }
+  set padded [lmap inst $changed {set timing_cell([$inst getName])}]
+  set_placement_padding -instances $padded -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $rerouted] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Repair nets routed again: [dict size $rerouted]"
+global_route -end_incremental
+foreach obstruction $steering {
+  odb::dbObstruction_destroy $obstruction
+}
+
+if {[dict size $rerouted]} {
+  set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+  set attempts 3
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    file delete -force $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if {[llength $pins] == 0 || $attempt == $attempts} {
+        utl::error FLW 950 "Repair route stopped: $message"
+      }
+      set nets {}
+      foreach {line pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+          utl::error FLW 951 "Repair route: no cell for pin $pin"
+        }
+        foreach iterm [$inst getITerms] {
+          lappend nets [$iterm getNet]
+        }
+      }
+    } else {
+      set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+      if {[llength $counts] == 0} {
+        utl::error FLW 952 "Repair route: no violation count in the router's output"
+      }
+      set markers [lindex $counts end]
+      set names {}
+      if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        set report [read $handle]
+        close $handle
+        set markers [expr {max($markers, [regexp -all {violation type:} $report])}]
+        set names [lsort -unique [regexp -all -inline {net:\S+} $report]]
+      }
+      puts "Repair route markers: $markers"
+      if {$markers == 0} {
+        break
+      }
+      if {$attempt == $attempts || [llength $names] == 0} {
+        utl::error FLW 953 "Repair route left $markers markers, see $drc_report"
+      }
+      set nets [lmap name $names {$block findNet [string range $name 4 end]}]
+    }
+    set cleared 0
+    foreach net $nets {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "Repair route attempt $attempt ended ([expr {$failed ? $message : "markers"}]), $cleared nets routed again"
+  }
+}
+
+# ============================================================================
+# Fillers
+# ============================================================================
+
+# Fillers of all three flavours, as in the recovery stage, because
+# filler_placement matches the implant of the cells beside each gap
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
