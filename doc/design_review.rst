@@ -9,8 +9,11 @@ platform views, and the plan was fixed where a fix is given. Findings R1 to R9
 come from the first review and C1 to C6 from the second. Findings F1 to F4
 come from a review of the routed design of run S3, read as chip integration
 would read it, and reopened the RTL freeze for F1. F5 comes from the
-read-back of the release 1.0 views. Later work that changes the
-architecture is reviewed in the same way.
+read-back of the release 1.0 views. Findings H1 to H7 come from a review of
+release 1.3's alarm hold-off, its patch and its ECO scripts, by a reviewer
+with no part in the change, who replayed the ECO's edits on the netlist of
+E14 and proved them against the patched synthesis. Later work that changes
+the architecture is reviewed in the same way.
 
 
 1 Findings
@@ -142,4 +145,50 @@ those of the flow.
 |     | and BUFx12 over its lane, and the        |          | leaves; pads on early leaves.      | Open: 816 hold cells,    |
 |     | leaves served 16 registers on average.   |          |                                    | one macro lead of        |
 |     |                                          |          |                                    | 17.7 ps                  |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| H1  | The repair after the ECO could resize or | medium   | Setup repair may only swap         | Repair stage of E16,     |
+|     | move start cells. repair_timing may size |          | flavours, which keep the           | frozen check of S15      |
+|     | any cell up, and the script legalised    |          | footprint, or add buffers. Start   |                          |
+|     | every changed cell, so a wider start     |          | cells stay locked, and the stage   |                          |
+|     | cell could leave its site.               |          | fails when one changed its width   |                          |
+|     |                                          |          | or moved.                          |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| H2  | The ECO takes state[2] of the one-hot    | low      | None in the script. Both hold on   | Equivalence check of E15 |
+|     | state register as EXECUTE and the first  |          | E14 (SAT on its netlist), and      | and S15                  |
+|     | net after the reset synchroniser with    |          | sign-off's equivalence check       |                          |
+|     | more than one load as the core reset. A  |          | proves the result against the      |                          |
+|     | different encoding in a rebuilt release  |          | patched synthesis. Every new net   |                          |
+|     | 1.2 would pass the edit unnoticed.       |          | is checked for one driver and a    |                          |
+|     |                                          |          | load.                              |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| H3  | Moving u_lane0/u_state_mem's wclk to the | low      | The buffer is removed, the one     | Structure and frozen     |
+|     | earlier tap left its feed buffer with no |          | start cell that the ECO removes,   | checks of S15            |
+|     | load, still switching every cycle.       |          | listed in the release's frozen     |                          |
+|     |                                          |          | exceptions.                        |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| H4  | The new gate drives the 16 MIN_N flops   | low      | The gate is an ICGx2 next to them, | Clock-tree check of S15  |
+|     | directly, where the block's other gated  |          | and the own clock-tree check runs  |                          |
+|     | registers sit behind two buffer levels,  |          | on the ECO's database.             |                          |
+|     | against 57.3 ps of skew and a 70 ps      |          |                                    |                          |
+|     | limit.                                   |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| H5  | The four-state reset simulation sends no | low      | None. Listed open. A gate-level    | Open                     |
+|     | descriptor, so the hold-off flops, which |          | replay with traffic and a mid-     |                          |
+|     | have no reset like their neighbours, are |          | traffic MIN_N write showed no      |                          |
+|     | never clocked in it. Icarus also         |          | unknown value on any control       |                          |
+|     | evaluates the port expression of the     |          | output.                            |                          |
+|     | clear queue's retire wrongly, so a       |          |                                    |                          |
+|     | traffic phase on the RTL fails falsely.  |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| H6  | The testbench requires every descriptor  | low      | Section 10 states it for           | ``tb run                 |
+|     | transferred before a MIN_N write's setup |          | ALARM_HOLDOFF at the rated clocks, | test=holdoff_switch``    |
+|     | cycle to use the old value, which the    |          | where the write takes effect at    |                          |
+|     | Interface section 10 stated only for     |          | least one apb_clk cycle after its  |                          |
+|     | BASELINE.                                |          | setup cycle.                       |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| H7  | The patch first held the RTL alone, so   | low      | The patch holds the model and      | Bench of S15             |
+|     | the release 1.2 testbench's APB run,     |          | testbench too, and specification   |                          |
+|     | which expects 0x018 to be refused,       |          | section 17 lists the runs holdoff, |                          |
+|     | failed on it, and the specification      |          | holdoff_switch and holdoff_fault.  |                          |
+|     | listed no hold-off run.                  |          |                                    |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+

@@ -138,8 +138,11 @@ enters the ``core_clk`` scan chain of its nearest scan flop, just ahead of
 it.
 
 The same script moves the ``wclk`` pin of ``u_lane0/u_state_mem`` to the
-input net of its feed buffer, the earliest tap after the macro pads. This is
-the third attempt at release 1.2's open macro clock lead.
+input net of its feed buffer, the earliest tap after the macro pads, and
+removes that buffer, which then drives nothing. This is the third attempt at
+release 1.2's open macro clock lead, and the buffer is the one start cell
+that the ECO removes. Every new net is checked for one driver and at least
+one load before the route.
 
 The fillers are removed first, and the repair stage puts them back. Every
 net with a new or rewired pin loses its wires and is routed again, and the
@@ -156,11 +159,14 @@ remain.
 
 ``eco/holdoff_repair.tcl`` reads the routed edit with its parasitics and
 repairs setup only on paths below 10 ps of slack and hold only on paths
-below 2 ps. Release 1.2 left 10.1 ps of setup and 9.5 ps of hold, so only
-the edit's own paths are expected to change. The new and resized cells are
-legalised a site apart while every other cell stays locked, their nets are
-routed again with the same steering and attempts as the edit, and the
-fillers are put back.
+below 2 ps. Release 1.2 left 10.1 ps of setup and 9.5 ps of hold, but the
+edit also slows start paths, where it adds loads to their nets or a gate
+before their registers, so those can be repaired too. Setup repair may only
+swap a cell's flavour, which keeps its footprint, or add buffers, and hold
+repair adds delay cells. Only the added cells are legalised, a site apart,
+while every start cell stays locked, and the stage fails when a start cell
+changed its width or moved. The added cells' nets are routed again with the
+same steering and attempts as the edit, and the fillers are put back.
 
 
 5 Hand-off views

@@ -666,7 +666,12 @@ each outcome that it names.
 +------------------------------------------+----------------------------------------------------+
 | A LANE_ENABLE, ALARM_HOLDOFF or          | The new value applies from one switch point on,    |
 | IRQ_ENABLE write in mid-traffic.         | and to every verdict of a descriptor transferred   |
-|                                          | after the write ends.                              |
+|                                          | after the write ends. For ALARM_HOLDOFF, every     |
+|                                          | descriptor transferred before the write's setup    |
+|                                          | cycle also uses the old MIN_N at the rated clocks, |
+|                                          | because N meets MIN_N nine core cycles after the   |
+|                                          | transfer and the write takes effect at least one   |
+|                                          | apb_clk cycle after its setup cycle.               |
 +------------------------------------------+----------------------------------------------------+
 | A write of 1 to an EVENT_STATUS bit in   | Set wins. The bit stays set, and so does irq if it |
 | the core cycle in which a new event sets | is enabled.                                        |

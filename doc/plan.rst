@@ -1071,28 +1071,37 @@ The reference model and the table generator come before the RTL. The
 self-checking testbench is written from the Interface Specification, and its
 runs are listed in the following table.
 
-=============  =================================================================
-Run            Covers
-=============  =================================================================
-workload       Sustained traffic with window closes, throughput and activity for
-               power
-hazards        Same counter, same word and same group at every distance in
-               flight, and baseline writes followed by their group
-closes         Window closes with younger descriptors of the group, consecutive
-               closes, lowered W, report capture
-config         Baseline writes under full traffic, and the bounded wait with no
-               free slot
-apb            Every register, refused accesses, W1C against new events
-resets         Each reset alone and together, in mid-traffic, at minimum length,
-               in each cycle of a bridge transfer, and the first access after
-               each one
-vectors        Vectors from the reference model, bit-exact
-power_up       Both resets from a random start of every flop and macro, released
-               in either order, then each reset alone and both together
-bridge_resets  Each reset alone and both together at every offset of a bridge
-               transfer, and the access that follows each one
-=============  =================================================================
+================  =================================================================
+Run               Covers
+================  =================================================================
+workload          Sustained traffic with window closes, throughput and activity for
+                  power
+hazards           Same counter, same word and same group at every distance in
+                  flight, and baseline writes followed by their group
+closes            Window closes with younger descriptors of the group, consecutive
+                  closes, lowered W, report capture
+config            Baseline writes under full traffic, and the bounded wait with no
+                  free slot
+apb               Every register, refused accesses, W1C against new events
+resets            Each reset alone and together, in mid-traffic, at minimum length,
+                  in each cycle of a bridge transfer, and the first access after
+                  each one
+vectors           Vectors from the reference model, bit-exact
+power_up          Both resets from a random start of every flop and macro, released
+                  in either order, then each reset alone and both together
+bridge_resets     Each reset alone and both together at every offset of a bridge
+                  transfer, and the access that follows each one
+holdoff           From release 1.3: MIN_N reset value and read-back, MIN_N at N - 1,
+                  N and N + 1, above W, between a lowered W and the old one, each
+                  single bit, EVENT_STATUS and irq held off, and MIN_N = 0 against
+                  release 1.2's vector files
+holdoff_switch    From release 1.3: 96 MIN_N writes in mid-traffic, the switch
+                  point moved one cycle per write across the write
+holdoff_fault     From release 1.3: alarms at N below 16 with MIN_N = 0, then the
+                  same traffic with MIN_N = 16
+================  =================================================================
 
+The three hold-off runs are in the patched testbench of release 1.3 only.
 The two ``power_up`` runs add ``+verilator+rand+reset+2``, so that every flop
 and macro word starts random. Seed 1 releases ``apb_rst_n`` first and seed 2
 releases ``core_rst_n`` first. Every reset in the runs lasts its minimum length

@@ -377,6 +377,17 @@ for {set lane 0} {$lane < 3} {incr lane} {
   }
 }
 
+# Every new net has one driver and at least one load
+foreach net $new_nets {
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    incr drivers [$iterm isOutputSignal]
+  }
+  if {$drivers != 1 || [llength [$net getITerms]] < 2} {
+    utl::error FLW 946 "Net [$net getName] has $drivers drivers and [llength [$net getITerms]] pins"
+  }
+}
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -410,21 +421,25 @@ puts "New scan flops stitched: $stitched"
 # Macro clock lead
 # ============================================================================
 
-# u_lane0/u_state_mem's write clock trailed its registers' clock by 17.7 ps
-# in release 1.2, below 20. The pin moves to the input net of its feed
-# buffer, the earliest tap after the macro pads, and the buffer is left
-# without a load.
+# u_lane0/u_state_mem's write clock led its registers by 17.7 ps in
+# release 1.2, below 20. The pin moves to the input net of its feed buffer,
+# the earliest tap after the macro pads, and the buffer, which then drives
+# nothing, is removed (the one start cell that the ECO removes, listed in
+# the release's frozen exceptions).
 set macro [find_inst u_lane0/u_state_mem/u_macro]
 set write_clock [$macro findITerm wclk]
-set feed [[net_driver [$write_clock getNet]] getInst]
-if {[llength [net_loads [$write_clock getNet]]] != 1} {
+set feed_net [$write_clock getNet]
+set feed [[net_driver $feed_net] getInst]
+if {[llength [net_loads $feed_net]] != 1} {
   utl::error FLW 940 "The write clock net of u_lane0/u_state_mem has other loads"
 }
 set tap [[$feed findITerm A] getNet]
-set lead_nets [list [$write_clock getNet] $tap]
+set lead_nets [list $tap]
+puts "u_lane0/u_state_mem wclk moved from [[$feed getMaster] getName] [$feed getName] to net [$tap getName]"
 $write_clock disconnect
 $write_clock connect $tap
-puts "u_lane0/u_state_mem wclk moved from [[$feed getMaster] getName] [$feed getName] to net [$tap getName]"
+odb::dbInst_destroy $feed
+odb::dbNet_destroy $feed_net
 
 # ============================================================================
 # Placement

@@ -32,8 +32,10 @@ report_checks -path_delay max -fields {slew cap input_pins} -digits 1
 
 # Release 1.2 left 10.1 ps of setup and 9.5 ps of hold. Setup is repaired
 # to setup_margin_ps, which keeps the 5 ps that sign-off must see with the
-# 4 ps gap of record S4 covered, and hold to hold_margin_ps. Paths already
-# at or above the margins are not touched, so only the edit's paths change.
+# 4 ps gap of record S4 covered, and hold to hold_margin_ps. Only paths below
+# the margins are touched, and start cells only by flavour swaps, which keep
+# their footprint, so no start cell moves. New buffers are the only cells
+# that the repair adds.
 set setup_margin_ps 10.0
 set hold_margin_ps  2.0
 
@@ -61,7 +63,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin_ps} {
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -sequence "vt_swap,buffer" -verbose
 }
 if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
@@ -71,25 +73,38 @@ if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
 # Legalisation
 # ============================================================================
 
-# Only new and resized cells move, a site apart from their neighbours
+# Only new cells move, a site apart from their neighbours. A start cell
+# keeps its place, and one that changed its width fails the stage.
 set changed {}
+set added {}
 set locked {}
+set library [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $before $name] master_name location
+  if {$master_name ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[[$library findMaster $master_name] getWidth] != [[$inst getMaster] getWidth]} {
+      utl::error FLW 954 "Repair changed the width of start cell $name"
+    }
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "Repair cells added or changed: [llength $changed]"
+puts "Repair cells added: [llength $added], start cells swapped: [expr {[llength $changed] - [llength $added]}]"
 
-if {[llength $changed]} {
+if {[llength $added]} {
   foreach cell [get_cells -hierarchical *] {
     set timing_cell([[sta::sta_to_db_inst $cell] getName]) $cell
   }
-  set padded [lmap inst $changed {set timing_cell([$inst getName])}]
+  set padded [lmap inst $added {set timing_cell([$inst getName])}]
   set_placement_padding -instances $padded -left 1 -right 1
   detailed_placement
   set_placement_padding -instances $padded -left 0 -right 0
@@ -98,13 +113,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    utl::error FLW 955 "Start cell $name moved"
+  }
+}
 
 # ============================================================================
 # Route
 # ============================================================================
 
 set rerouted [dict create]
-foreach inst $changed {
+foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -3,7 +3,9 @@
 # Placed cells coloured by block, as a PNG
 # ----------------------------------------------------------------------------
 
-# Run in KLayout: klayout -zz -rd def_file=IN.def -rd png_file=OUT.png [-rd width_px=N] -r scripts/placement_picture.py
+# Run in KLayout: klayout -zz -rd def_file=IN.def -rd png_file=OUT.png [-rd width_px=N] [-rd start_def=START.def]
+#                 -r scripts/placement_picture.py
+# With start_def, cells that the start lacks (an ECO's) are marked in yellow.
 
 import os
 import pya
@@ -43,6 +45,26 @@ layers = {name: picture.layer(index + 1, 0) for index, (name, _, _) in enumerate
 outline = picture.layer(100, 0)
 keepout = picture.layer(101, 0)
 pins = picture.layer(102, 0)
+marked = picture.layer(103, 0)
+
+
+def component_names(path):
+    names = set()
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    return names
+
+
+start_names = component_names(start_def) if "start_def" in globals() else None
+halo = int(round(0.6 / picture.dbu))
+marked_count = 0
 
 
 def group_of(instance_name, cell):
@@ -60,6 +82,9 @@ for instance in top.each_inst():
         continue
     name = str(instance.property(1) or "").replace("\\", "")
     canvas.shapes(layers[group_of(name, cell)]).insert(instance.bbox())
+    if start_names is not None and name not in start_names and not name.startswith(("FILLER", "TAP_", "PHY_")):
+        canvas.shapes(marked).insert(instance.bbox().enlarged(halo, halo))
+        marked_count += 1
 
 # The die is the L. DIEAREA lists its corners, in DEF units.
 with open(def_file) as handle:
@@ -105,9 +130,12 @@ for name, _, colour in GROUPS:
 if len(points) == 2:
     add_layer(keepout, 0xffffff, 0x000000, 5, 2)
 add_layer(pins, 0x000000, 0x000000, 0, 2)
+add_layer(marked, 0xffd700, 0x000000, 0, 1)
 add_layer(outline, 0xffffff, 0x000000, 1, 2)
 view.zoom_fit()
 width_px = int(globals().get("width_px", 1600))
 box = canvas.dbbox()
 view.save_image(png_file, width_px, int(width_px * box.height() / box.width()))
 print("placement picture: " + png_file)
+if start_names is not None:
+    print("cells marked as added since the start: %d" % marked_count)
