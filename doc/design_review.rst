@@ -146,7 +146,7 @@ those of the flow.
 |     | leaves served 16 registers on average.   |          |                                    | one macro lead of        |
 |     |                                          |          |                                    | 17.7 ps                  |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| H1  | The repair after the ECO could resize or | medium   | Setup repair may only swap         | Repair stage of E16,     |
+| H1  | The repair after the ECO could resize or | medium   | Setup repair may only swap         | Repair stage of E17,     |
 |     | move start cells. repair_timing may size |          | flavours, which keep the           | frozen check of S15      |
 |     | any cell up, and the script legalised    |          | footprint, or add buffers. Start   |                          |
 |     | every changed cell, so a wider start     |          | cells stay locked, and the stage   |                          |
@@ -161,10 +161,10 @@ those of the flow.
 |     | 1.2 would pass the edit unnoticed.       |          | is checked for one driver and a    |                          |
 |     |                                          |          | load.                              |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| H3  | Moving u_lane0/u_state_mem's wclk to the | low      | The buffer is removed, the one     | Structure and frozen     |
-|     | earlier tap left its feed buffer with no |          | start cell that the ECO removes,   | checks of S15            |
-|     | load, still switching every cycle.       |          | listed in the release's frozen     |                          |
-|     |                                          |          | exceptions.                        |                          |
+| H3  | Moving u_lane0/u_state_mem's wclk to the | low      | None. The release removes no start | Structure check of S15   |
+|     | earlier tap left its feed buffer with no |          | cell, so the buffer stays, drawing | (an unloaded output is   |
+|     | load, still switching every cycle.       |          | its own switching power on the     | no fault there)          |
+|     |                                          |          | ungated tap. Listed open.          |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
 | H4  | The new gate drives the 16 MIN_N flops   | low      | The gate is an ICGx2 next to them, | Clock-tree check of S15  |
 |     | directly, where the block's other gated  |          | and the own clock-tree check runs  |                          |

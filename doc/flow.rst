@@ -138,11 +138,11 @@ enters the ``core_clk`` scan chain of its nearest scan flop, just ahead of
 it.
 
 The same script moves the ``wclk`` pin of ``u_lane0/u_state_mem`` to the
-input net of its feed buffer, the earliest tap after the macro pads, and
-removes that buffer, which then drives nothing. This is the third attempt at
-release 1.2's open macro clock lead, and the buffer is the one start cell
-that the ECO removes. Every new net is checked for one driver and at least
-one load before the route.
+input net of its feed buffer, the earliest tap after the macro pads. This
+is the third attempt at release 1.2's open macro clock lead. The buffer
+then drives nothing and stays in its place, since the release removes no
+start cell. Every new net is checked for one driver and at least one load
+before the route.
 
 The fillers are removed first, and the repair stage puts them back. Every
 net with a new or rewired pin loses its wires and is routed again, and the

@@ -1269,12 +1269,16 @@ the register block and one for a lane, which Yosys and ABC map to RVT
 cells. ``eco/alarm_holdoff.tcl`` then adds the following cells.
 
 - 28 scan flops, named as the patched RTL's synthesis names them. They are
-  ``u_core_regs/min_n[0]`` to ``[15]``, and admit_a, admit_m1, admit_m2 and
-  admit_c1 in ``u_entropy_check`` of each lane.
+  ``u_core_regs/min_n[0]`` to ``[15]``, SDFHx4 because each drives all
+  three lanes, and admit_a, admit_m1, admit_m2 and admit_c1 in
+  ``u_entropy_check`` of each lane, SDFHx1.
 - One clock gate, ``ICGx2_ASAP7_75t_R`` as
   ``u_core_regs/u_min_n_gate.u_cell``, on the clock of the register block's
   nearest gate.
-- The 157 mapped cells, 61 in the register block and 32 in each lane.
+- The 157 mapped cells, 61 in the register block and 32 in each lane. A
+  cell that drives eight pins or more takes a larger size of its kind, and
+  a start net that the added logic reads is read from a buffer's copy where
+  it has one, so that no start net gains a load at its register.
 
 Every start cell is locked. The new cells are legalised in free sites near
 their nets, a site apart from their neighbours. Each new flop enters the
@@ -1309,6 +1313,7 @@ The same script makes a third attempt at release 1.2's open macro clock
 lead. In E14 ``u_lane0/u_state_mem/u_macro/wclk`` led its registers by
 17.7 ps at SS, below the 20 to 60 ps of section 10.3, and E13 had missed the
 range on the high side at 64.5 ps. The ECO moves the pin to the input net
-of its feed buffer, the earliest tap after the macro pads, and leaves that
-buffer in place without a load, because the ECO removes no start cell. The
-lead that this gives is measured by the sign-off run of release 1.3.
+of its feed buffer, the earliest tap after the macro pads. That buffer
+then drives nothing, and stays in its place, because the release removes
+no start cell. The lead that this gives is measured by the sign-off run of
+release 1.3.

@@ -133,9 +133,12 @@ global_route -start_incremental
 # ============================================================================
 
 # Names are those of the patched RTL's synthesis. Every flop is a scan flop
-# as in the rest of the block, with only QN.
-set flop_master [$library findMaster SDFHx1_ASAP7_75t_R]
-set gate_master [$library findMaster ICGx2_ASAP7_75t_R]
+# as in the rest of the block, with only QN. MIN_N's flops drive all three
+# lanes, 8 to 11 pins across the die, which left 370 to 445 ps of slew
+# behind an SDFHx1 in the first finish of E16, so they are SDFHx4.
+set flop_master  [$library findMaster SDFHx1_ASAP7_75t_R]
+set min_n_master [$library findMaster SDFHx4_ASAP7_75t_R]
+set gate_master  [$library findMaster ICGx2_ASAP7_75t_R]
 set new_cells {}
 set new_nets  {}
 set targets   [dict create]
@@ -166,7 +169,7 @@ set min_n_clock [new_net u_core_regs/min_n_clock]
 
 set min_n_qn {}
 for {set bit 0} {$bit < 16} {incr bit} {
-  set flop [new_cell $flop_master "u_core_regs/min_n\[$bit\]\$_SDFF_PN0_"]
+  set flop [new_cell $min_n_master "u_core_regs/min_n\[$bit\]\$_SDFF_PN0_"]
   [$flop findITerm CLK] connect $min_n_clock
   set qn [new_net "u_core_regs/min_n_qn_$bit"]
   [$flop findITerm QN] connect $qn
@@ -301,6 +304,50 @@ proc place_patch {path binding prefix} {
   return $binding
 }
 
+# ABC maps for delay alone, and gave x1 cells for nets of 16 and 17 pins.
+# Each added cell that drives eight pins or more takes the next larger
+# size of its kind, up to x4 from 14 pins on.
+proc size_by_fanout {} {
+  set resized 0
+  foreach inst $::new_cells {
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name] || [string match ICG* $master_name]
+        || ![regexp {^(.*)x(\d+)_ASAP7_75t_(\w+)$} $master_name -> stem size flavour]} {
+      continue
+    }
+    set pins [llength [[[output_iterm $inst] getNet] getITerms]]
+    set sizes [expr {$pins > 14 ? {4 3 2} : ($pins > 8 ? {3 2} : {})}]
+    foreach larger $sizes {
+      set master [$::library findMaster "${stem}x${larger}_ASAP7_75t_$flavour"]
+      if {$larger > $size && $master ne "NULL"} {
+        $inst swapMaster $master
+        incr resized
+        break
+      }
+    }
+  }
+  return $resized
+}
+
+# A start net and the buffers that it drives carry one value. The added
+# logic loads a buffer's copy where there is one, the copy with the fewest
+# pins, since one more load on a register's own net took held_address[3]
+# to 328 ps of slew in the first finish of E16, and to 321.9 ps in the
+# first of E17 with the register's net kept as the lightest.
+proc lightest_copy {net} {
+  set best $net
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set copy [[output_iterm $inst] getNet]
+      if {$best eq $net || [llength [$copy getITerms]] < [llength [$best getITerms]]} {
+        set best $copy
+      }
+    }
+  }
+  return $best
+}
+
 # An output bit drives the given pin in place of the pin's old net
 proc rebind {binding bit inst pin} {
   set iterm [$inst findITerm $pin]
@@ -313,16 +360,16 @@ set patch_dir $::env(HOLDOFF_DELTA_DIR)
 # Register block
 set binding [dict create]
 for {set bit 0} {$bit < 10} {incr bit} {
-  dict set binding "held_address_n\[$bit\]" [pin_net "u_core_regs/held_address\[$bit\]\$_DFF_P_" QN]
+  dict set binding "held_address_n\[$bit\]" [lightest_copy [pin_net "u_core_regs/held_address\[$bit\]\$_DFF_P_" QN]]
 }
-dict set binding held_write_n [pin_net {u_core_regs/held_write$_DFF_P_} QN]
-dict set binding execute_n    [pin_net {u_core_regs/state[2]$_DFF_P_} QN]
+dict set binding held_write_n [lightest_copy [pin_net {u_core_regs/held_write$_DFF_P_} QN]]
+dict set binding execute_n    [lightest_copy [pin_net {u_core_regs/state[2]$_DFF_P_} QN]]
 dict set binding rst_n        $reset_net
 set error_flop [find_inst {u_core_regs/response_error$_DFFE_PP_}]
 dict set binding error_next [[$error_flop findITerm D] getNet]
 dict set binding error_next_new [new_net u_core_regs/holdoff_error_next]
 for {set bit 0} {$bit < 16} {incr bit} {
-  dict set binding "held_data_n\[$bit\]" [pin_net "u_core_regs/held_data\[$bit\]\$_DFF_P_" QN]
+  dict set binding "held_data_n\[$bit\]" [lightest_copy [pin_net "u_core_regs/held_data\[$bit\]\$_DFF_P_" QN]]
   dict set binding "min_n_n\[$bit\]" [lindex $min_n_qn $bit]
   set read_flop [find_inst "u_core_regs/response_read_data\[$bit\]\$_SDFFCE_PP0P_"]
   dict set binding "read_next\[$bit\]" [[$read_flop findITerm D] getNet]
@@ -377,6 +424,8 @@ for {set lane 0} {$lane < 3} {incr lane} {
   }
 }
 
+puts "Added cells sized up for their fanout: [size_by_fanout]"
+
 # Every new net has one driver and at least one load
 foreach net $new_nets {
   set drivers 0
@@ -423,9 +472,8 @@ puts "New scan flops stitched: $stitched"
 
 # u_lane0/u_state_mem's write clock led its registers by 17.7 ps in
 # release 1.2, below 20. The pin moves to the input net of its feed buffer,
-# the earliest tap after the macro pads, and the buffer, which then drives
-# nothing, is removed (the one start cell that the ECO removes, listed in
-# the release's frozen exceptions).
+# the earliest tap after the macro pads. The release removes no start cell,
+# so the buffer stays in its place and drives nothing.
 set macro [find_inst u_lane0/u_state_mem/u_macro]
 set write_clock [$macro findITerm wclk]
 set feed_net [$write_clock getNet]
@@ -434,12 +482,10 @@ if {[llength [net_loads $feed_net]] != 1} {
   utl::error FLW 940 "The write clock net of u_lane0/u_state_mem has other loads"
 }
 set tap [[$feed findITerm A] getNet]
-set lead_nets [list $tap]
+set lead_nets [list $feed_net $tap]
 puts "u_lane0/u_state_mem wclk moved from [[$feed getMaster] getName] [$feed getName] to net [$tap getName]"
 $write_clock disconnect
 $write_clock connect $tap
-odb::dbInst_destroy $feed
-odb::dbNet_destroy $feed_net
 
 # ============================================================================
 # Placement

@@ -62,6 +62,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The edit's cells, which may be sized and moved here, unlike the start cells
+set edit_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*/holdoff_.*|u_core_regs/min_n\\\[.*|.*/u_entropy_check/admit_(a|m1|m2|c1)\$.*|u_core_regs/u_min_n_gate\.u_cell)$} \
+         [$inst getName]]} {
+    dict set edit_cells [$inst getName] 1
+  }
+}
+puts "Edit cells: [dict size $edit_cells]"
+
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin_ps} {
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -sequence "vt_swap,buffer" -verbose
 }
@@ -73,8 +83,9 @@ if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
 # Legalisation
 # ============================================================================
 
-# Only new cells move, a site apart from their neighbours. A start cell
-# keeps its place, and one that changed its width fails the stage.
+# Only the repair's and the edit's cells move, a site apart from their
+# neighbours. A start cell keeps its place, and one that changed its width
+# fails the stage.
 set changed {}
 set added {}
 set locked {}
@@ -84,6 +95,18 @@ foreach inst [$block getInsts] {
   if {![dict exists $before $name]} {
     lappend changed $inst
     lappend added $inst
+    continue
+  }
+  if {[dict exists $edit_cells $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    lappend added $inst
+    continue
+  }
+  if {[dict exists $edit_cells $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
     continue
   }
   lassign [dict get $before $name] master_name location
@@ -98,7 +121,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "Repair cells added: [llength $added], start cells swapped: [expr {[llength $changed] - [llength $added]}]"
+puts "Repair cells added or edit cells resized: [llength $added], start cells swapped: [expr {[llength $changed] - [llength $added]}]"
 
 if {[llength $added]} {
   foreach cell [get_cells -hierarchical *] {
@@ -115,7 +138,8 @@ foreach inst $locked {
 check_placement -verbose
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+  if {[dict exists $before $name] && ![dict exists $edit_cells $name]
+      && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
     utl::error FLW 955 "Start cell $name moved"
   }
 }

@@ -15,14 +15,10 @@ odb   = "build/narok_tad/results/asap7/narok_tad/holdoff/6_final.odb"
 gds   = "build/narok_tad/results/asap7/narok_tad/holdoff/6_final.gds"
 
 # The top has placed and balanced release 1.2's layout, which the ECO keeps
-# The one start cell removed is the feed buffer of u_lane0/u_state_mem's
-# write clock, which drives nothing once the pin takes the earlier tap
-# (specification section 19.3)
 [frozen]
 start  = "build/narok_tad/results/asap7/narok_tad/tree/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["clkbuf_macro_5"]
-reason = "a functional ECO on release 1.2's final database, which chip integration has placed; clkbuf_macro_5 is left without a load by the macro lead step and removed"
+reason = "a functional ECO on release 1.2's final database, which chip integration has placed"
 
 # ----------------------------------------------------------------------------
 # Targets of release 1.3
