@@ -272,6 +272,11 @@ do-holdoff-delta:
 	    tee -o $(HOLDOFF_DELTA)/$$top.stat stat; write_verilog -noattr $(HOLDOFF_DELTA)/$$top.v" || exit 1; \
 	done
 
+# Mutants of the new logic, each of which some bench test must kill
+.PHONY: holdoff-mutants
+holdoff-mutants: holdoff-source
+	python3 tests/holdoff_mutants/mutate.py $(HOLDOFF_SOURCE) build/holdoff/mutants
+
 # The edit, placed and routed on a copy of release 1.2's final database,
 # then extracted in a session of its own
 holdoff-edit: tree-finish holdoff-delta
