@@ -126,8 +126,13 @@ Target                        Work
 --------
 
 ``eco/alarm_holdoff.tcl`` locks every cell of the start database and adds
-28 scan flops, one clock gate and the 157 mapped cells of the two delta
-modules. The flops carry the names that the patched RTL's synthesis gives
+28 scan flops, one clock gate, the 157 mapped cells of the two delta
+modules and 12 tap buffers. The MIN_N flops are SDFHx4, since each drives
+all three lanes, and an added cell that drives eight pins or more takes a
+larger size of its kind. The register block's decode reads
+``held_address``, ``held_write`` and EXECUTE through the tap buffers, one
+next to each register, so that those nets of the read path gain one small
+load. The flops carry the names that the patched RTL's synthesis gives
 them, ``u_core_regs/min_n[i]`` and admit_a, admit_m1, admit_m2 and
 admit_c1 in each lane's ``u_entropy_check``. The gate,
 ``u_core_regs/u_min_n_gate.u_cell``, is an ``ICGx2_ASAP7_75t_R`` on the
@@ -161,9 +166,10 @@ remain.
 repairs setup only on paths below 10 ps of slack and hold only on paths
 below 2 ps. Release 1.2 left 10.1 ps of setup and 9.5 ps of hold, but the
 edit also slows start paths, where it adds loads to their nets or a gate
-before their registers, so those can be repaired too. Setup repair may only
-swap a cell's flavour, which keeps its footprint, or add buffers, and hold
-repair adds delay cells. Only the added cells are legalised, a site apart,
+before their registers, so those can be repaired too. Setup is repaired in
+two passes, one with every start cell held, which may size and buffer the
+edit's own cells, and one that may only swap the flavour of start cells,
+which keeps their footprint. Hold repair adds delay cells. Only the added cells are legalised, a site apart,
 while every start cell stays locked, and the stage fails when a start cell
 changed its width or moved. The added cells' nets are routed again with the
 same steering and attempts as the edit, and the fillers are put back.

@@ -1276,9 +1276,12 @@ cells. ``eco/alarm_holdoff.tcl`` then adds the following cells.
   ``u_core_regs/u_min_n_gate.u_cell``, on the clock of the register block's
   nearest gate.
 - The 157 mapped cells, 61 in the register block and 32 in each lane. A
-  cell that drives eight pins or more takes a larger size of its kind, and
-  a start net that the added logic reads is read from a buffer's copy where
-  it has one, so that no start net gains a load at its register.
+  cell that drives eight pins or more takes a larger size of its kind.
+- 12 tap buffers (BUFx2), through which the register block's added decode
+  reads ``held_address``, ``held_write`` and EXECUTE, each next to its
+  register, so that those nets of the read path gain one small load. They
+  were added after the estimate below, when the first edits slowed the read
+  path and took one of those nets over the kit's slew limit (record 2.35).
 
 Every start cell is locked. The new cells are legalised in free sites near
 their nets, a site apart from their neighbours. Each new flop enters the

@@ -329,23 +329,20 @@ proc size_by_fanout {} {
   return $resized
 }
 
-# A start net and the buffers that it drives carry one value. The added
-# logic loads a buffer's copy where there is one, the copy with the fewest
-# pins, since one more load on a register's own net took held_address[3]
-# to 328 ps of slew in the first finish of E16, and to 321.9 ps in the
-# first of E17 with the register's net kept as the lightest.
-proc lightest_copy {net} {
-  set best $net
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set copy [[output_iterm $inst] getNet]
-      if {$best eq $net || [llength [$copy getITerms]] < [llength [$best getITerms]]} {
-        set best $copy
-      }
-    }
-  }
-  return $best
+# The register block's decode reads the request registers through a
+# buffer of its own next to each register, so that their nets, which feed
+# the read path, gain one small load. Loading held_address[3]'s net
+# directly took it to 328 ps of slew in the first finish of E16, and
+# loading its buffered copies instead slowed the read path to -83.5 ps in
+# the first routed edit of E17.
+set tap_master [$library findMaster BUFx2_ASAP7_75t_R]
+proc tap_buffer {net name} {
+  set buffer [new_cell $::tap_master $name]
+  set tapped [new_net "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tapped
+  dict set ::targets [$buffer getName] [centre [[net_driver $net] getInst]]
+  return $tapped
 }
 
 # An output bit drives the given pin in place of the pin's old net
@@ -360,16 +357,17 @@ set patch_dir $::env(HOLDOFF_DELTA_DIR)
 # Register block
 set binding [dict create]
 for {set bit 0} {$bit < 10} {incr bit} {
-  dict set binding "held_address_n\[$bit\]" [lightest_copy [pin_net "u_core_regs/held_address\[$bit\]\$_DFF_P_" QN]]
+  dict set binding "held_address_n\[$bit\]" \
+    [tap_buffer [pin_net "u_core_regs/held_address\[$bit\]\$_DFF_P_" QN] u_core_regs/holdoff_tap_address_$bit]
 }
-dict set binding held_write_n [lightest_copy [pin_net {u_core_regs/held_write$_DFF_P_} QN]]
-dict set binding execute_n    [lightest_copy [pin_net {u_core_regs/state[2]$_DFF_P_} QN]]
+dict set binding held_write_n [tap_buffer [pin_net {u_core_regs/held_write$_DFF_P_} QN] u_core_regs/holdoff_tap_write]
+dict set binding execute_n    [tap_buffer [pin_net {u_core_regs/state[2]$_DFF_P_} QN] u_core_regs/holdoff_tap_execute]
 dict set binding rst_n        $reset_net
 set error_flop [find_inst {u_core_regs/response_error$_DFFE_PP_}]
 dict set binding error_next [[$error_flop findITerm D] getNet]
 dict set binding error_next_new [new_net u_core_regs/holdoff_error_next]
 for {set bit 0} {$bit < 16} {incr bit} {
-  dict set binding "held_data_n\[$bit\]" [lightest_copy [pin_net "u_core_regs/held_data\[$bit\]\$_DFF_P_" QN]]
+  dict set binding "held_data_n\[$bit\]" [pin_net "u_core_regs/held_data\[$bit\]\$_DFF_P_" QN]
   dict set binding "min_n_n\[$bit\]" [lindex $min_n_qn $bit]
   set read_flop [find_inst "u_core_regs/response_read_data\[$bit\]\$_SDFFCE_PP0P_"]
   dict set binding "read_next\[$bit\]" [[$read_flop findITerm D] getNet]

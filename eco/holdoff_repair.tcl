@@ -72,8 +72,32 @@ foreach inst [$block getInsts] {
 }
 puts "Edit cells: [dict size $edit_cells]"
 
+# Setup in two passes. The first holds every start cell and may size, swap
+# and buffer the edit's own cells. The second may only swap the flavour of
+# start cells, which keeps their footprint; in E17 a pass that also
+# buffered sized a start buffer up as well.
 if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin_ps} {
-  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -sequence "vt_swap,buffer" -verbose
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $edit_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  # A move that would buffer a start net ahead of held loads stops the
+  # resizer (RSZ-3006, seen with repair_design), and the second pass
+  # carries on from there
+  if {[catch {repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal \
+                -skip_gate_cloning -verbose} message]} {
+    puts "Repair of the edit's cells stopped: $message"
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  report_slack "edit cells repaired"
+}
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin_ps} {
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -sequence "vt_swap" -verbose
 }
 if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
