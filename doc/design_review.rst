@@ -161,16 +161,17 @@ those of the flow.
 |     | 1.2 would pass the edit unnoticed.       |          | is checked for one driver and a    |                          |
 |     |                                          |          | load.                              |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| H3  | Moving u_lane0/u_state_mem's wclk to the | low      | None. The release removes no start | Structure check of S15   |
-|     | earlier tap left its feed buffer with no |          | cell, so the buffer stays, drawing | (an unloaded output is   |
-|     | load, still switching every cycle.       |          | its own switching power on the     | no fault there)          |
-|     |                                          |          | ungated tap. Listed open.          |                          |
+| H3  | Moving u_lane0/u_state_mem's wclk to the | low      | The move is dropped, since it also | Own clock check of S15:  |
+|     | earlier tap left its feed buffer with no |          | made the pin trail its registers   | lead 20 to 60 ps         |
+|     | load, still switching every cycle.       |          | (E17a). The feed stays, and it and |                          |
+|     |                                          |          | the pad ahead of it take their     |                          |
+|     |                                          |          | SLVT twins.                        |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| H4  | The new gate drives the 16 MIN_N flops   | low      | The gate is an ICGx2 next to them, | Clock-tree check of S15  |
-|     | directly, where the block's other gated  |          | and the own clock-tree check runs  |                          |
-|     | registers sit behind two buffer levels,  |          | on the ECO's database.             |                          |
-|     | against 57.3 ps of skew and a 70 ps      |          |                                    |                          |
-|     | limit.                                   |          |                                    |                          |
+| H4  | The new gate drives the 16 MIN_N flops   | low      | A leaf buffer (BUFx4f, LVT)        | Sign-off and own clock   |
+|     | directly, where the block's other gated  |          | follows the gate, after the gate   | check of S15             |
+|     | registers sit behind two buffer levels,  |          | alone gave 71 ps of slew at TT     |                          |
+|     | against 57.3 ps of skew and a 70 ps      |          | (ICGx2) or 81.0 ps of skew         |                          |
+|     | limit.                                   |          | (ICGx4).                           |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
 | H5  | The four-state reset simulation sends no | low      | None. Listed open. A gate-level    | Open                     |
 |     | descriptor, so the hold-off flops, which |          | replay with traffic and a mid-     |                          |

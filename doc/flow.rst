@@ -135,19 +135,20 @@ next to each register, so that those nets of the read path gain one small
 load. The flops carry the names that the patched RTL's synthesis gives
 them, ``u_core_regs/min_n[i]`` and admit_a, admit_m1, admit_m2 and
 admit_c1 in each lane's ``u_entropy_check``. The gate,
-``u_core_regs/u_min_n_gate.u_cell``, is an ``ICGx2_ASAP7_75t_R`` on the
-clock of the register block's nearest gate. Each added cell starts at the
+``u_core_regs/u_min_n_gate.u_cell``, is an ``ICGx4_ASAP7_75t_R`` on the
+clock of the register block's nearest gate, with a leaf buffer (BUFx4f,
+LVT) after it, as the block's other gated registers have. Each added cell starts at the
 mean of the cells that it connects to, and only the added cells are
 legalised, in free sites a site apart from their neighbours. Each new flop
 enters the ``core_clk`` scan chain of its nearest scan flop, just ahead of
 it.
 
-The same script moves the ``wclk`` pin of ``u_lane0/u_state_mem`` to the
-input net of its feed buffer, the earliest tap after the macro pads. This
-is the third attempt at release 1.2's open macro clock lead. The buffer
-then drives nothing and stays in its place, since the release removes no
-start cell. Every new net is checked for one driver and at least one load
-before the route.
+The same script swaps the buffer that feeds the ``wclk`` pin of
+``u_lane0/u_state_mem``, and the pad ahead of it, to their SLVT twins,
+which keep footprint, place and wires. This is the third attempt at release
+1.2's open macro clock lead, after a move of the pin to the feed buffer's
+input net made it trail its registers (record 2.36). Every new net is
+checked for one driver and at least one load before the route.
 
 The fillers are removed first, and the repair stage puts them back. Every
 net with a new or rewired pin loses its wires and is routed again, and the

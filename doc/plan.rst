@@ -581,7 +581,8 @@ is ``scan_en``. The stage data registers of each lane are gated by the valid
 bit entering the stage, and the core register block by its write strobes. Valid
 bits, counters, state machines and histories that must move every cycle stay on
 the ungated clock. The one gate that the ECO of release 1.3 adds, for the 16
-MIN_N flops, is placed as ``ICGx2_ASAP7_75t_R`` (section 19.3).
+MIN_N flops, is placed as ``ICGx4_ASAP7_75t_R`` with a leaf buffer after it
+(section 19.3).
 
 10.2 Crossings
 --------------
@@ -1272,9 +1273,10 @@ cells. ``eco/alarm_holdoff.tcl`` then adds the following cells.
   ``u_core_regs/min_n[0]`` to ``[15]``, SDFHx4 because each drives all
   three lanes, and admit_a, admit_m1, admit_m2 and admit_c1 in
   ``u_entropy_check`` of each lane, SDFHx1.
-- One clock gate, ``ICGx2_ASAP7_75t_R`` as
+- One clock gate, ``ICGx4_ASAP7_75t_R`` as
   ``u_core_regs/u_min_n_gate.u_cell``, on the clock of the register block's
-  nearest gate.
+  nearest gate, and a leaf buffer (BUFx4f, LVT) after it, as the block's
+  other gated registers have.
 - The 157 mapped cells, 61 in the register block and 32 in each lane. A
   cell that drives eight pins or more takes a larger size of its kind.
 - 12 tap buffers (BUFx2), through which the register block's added decode
@@ -1315,8 +1317,9 @@ placement of release 1.2's final database.
 The same script makes a third attempt at release 1.2's open macro clock
 lead. In E14 ``u_lane0/u_state_mem/u_macro/wclk`` led its registers by
 17.7 ps at SS, below the 20 to 60 ps of section 10.3, and E13 had missed the
-range on the high side at 64.5 ps. The ECO moves the pin to the input net
-of its feed buffer, the earliest tap after the macro pads. That buffer
-then drives nothing, and stays in its place, because the release removes
-no start cell. The lead that this gives is measured by the sign-off run of
-release 1.3.
+range on the high side at 64.5 ps. Moving the pin to the input net of its
+feed buffer, the earliest tap after the macro pads, made it trail its
+registers by 15.6 ps (E17a, record 2.36), because the pad's BUFx2 then drove
+the long wire to the macro. The pin therefore keeps its feed, and the feed
+buffer and the pad ahead of it take their SLVT twins, which keep footprint,
+place and wires.

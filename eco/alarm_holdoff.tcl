@@ -135,10 +135,14 @@ global_route -start_incremental
 # Names are those of the patched RTL's synthesis. Every flop is a scan flop
 # as in the rest of the block, with only QN. MIN_N's flops drive all three
 # lanes, 8 to 11 pins across the die, which left 370 to 445 ps of slew
-# behind an SDFHx1 in the first finish of E16, so they are SDFHx4.
+# behind an SDFHx1 in the first finish of E16, so they are SDFHx3. Their
+# clock leaves the gate through a leaf buffer, as the block's other gated
+# registers do. Driven by the gate alone, they saw 71 ps of slew at TT
+# behind an ICGx2 and came 20 ps ahead of every other register behind an
+# ICGx4 (81.0 ps of skew) in E17's first two sign-offs.
 set flop_master  [$library findMaster SDFHx1_ASAP7_75t_R]
-set min_n_master [$library findMaster SDFHx4_ASAP7_75t_R]
-set gate_master  [$library findMaster ICGx2_ASAP7_75t_R]
+set min_n_master [$library findMaster SDFHx3_ASAP7_75t_R]
+set gate_master  [$library findMaster ICGx4_ASAP7_75t_R]
 set new_cells {}
 set new_nets  {}
 set targets   [dict create]
@@ -161,11 +165,14 @@ proc new_cell {master name} {
   return $inst
 }
 
-# MIN_N and its clock gate, beside the register block's other gates. The
-# gate drives 16 flops, so it is an ICGx2.
+# MIN_N and its clock gate, beside the register block's other gates
 set gate [new_cell $gate_master u_core_regs/u_min_n_gate.u_cell]
+set gated_clock [new_net u_core_regs/min_n_gated_clock]
+[$gate findITerm GCLK] connect $gated_clock
+set leaf [new_cell [$library findMaster BUFx4f_ASAP7_75t_L] u_core_regs/holdoff_min_n_leaf]
 set min_n_clock [new_net u_core_regs/min_n_clock]
-[$gate findITerm GCLK] connect $min_n_clock
+[$leaf findITerm A] connect $gated_clock
+[$leaf findITerm Y] connect $min_n_clock
 
 set min_n_qn {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -396,6 +403,7 @@ set neighbour [lindex [lsort -real -index 0 $neighbours] 0 1]
 [$gate findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
 [$gate findITerm SE] connect [[$neighbour findITerm SE] getNet]
 dict set targets [$gate getName] $gate_point
+dict set targets [$leaf getName] $gate_point
 puts "MIN_N gate clocked beside [$neighbour getName]"
 
 # Lanes. N is taken where it leaves its logic, ahead of any hold cell on
@@ -469,21 +477,24 @@ puts "New scan flops stitched: $stitched"
 # ============================================================================
 
 # u_lane0/u_state_mem's write clock led its registers by 17.7 ps in
-# release 1.2, below 20. The pin moves to the input net of its feed buffer,
-# the earliest tap after the macro pads. The release removes no start cell,
-# so the buffer stays in its place and drives nothing.
+# release 1.2, below 20. Moved to the input net of its feed buffer, the
+# earliest tap after the macro pads, it trailed them by 15.6 ps in E17's
+# first sign-off, since the pad's BUFx2 then drove the long wire to the
+# macro. The pin keeps its feed, and the feed buffer and the pad ahead of
+# it take their SLVT twins, which keep footprint, place and wires.
 set macro [find_inst u_lane0/u_state_mem/u_macro]
-set write_clock [$macro findITerm wclk]
-set feed_net [$write_clock getNet]
+set feed_net [[$macro findITerm wclk] getNet]
 set feed [[net_driver $feed_net] getInst]
-if {[llength [net_loads $feed_net]] != 1} {
-  utl::error FLW 940 "The write clock net of u_lane0/u_state_mem has other loads"
+set pad  [[net_driver [[$feed findITerm A] getNet]] getInst]
+set lead_nets {}
+foreach inst [list $feed $pad] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)R$} $master_name -> stem]} {
+    utl::error FLW 940 "Macro feed [$inst getName] is $master_name, not RVT"
+  }
+  $inst swapMaster [$library findMaster ${stem}SL]
+  puts "u_lane0/u_state_mem wclk feed [$inst getName] swapped from $master_name to ${stem}SL"
 }
-set tap [[$feed findITerm A] getNet]
-set lead_nets [list $feed_net $tap]
-puts "u_lane0/u_state_mem wclk moved from [[$feed getMaster] getName] [$feed getName] to net [$tap getName]"
-$write_clock disconnect
-$write_clock connect $tap
 
 # ============================================================================
 # Placement

@@ -215,5 +215,8 @@ beside it.
 The stages of release 1.3 can also be run one at a time, from `make
 holdoff-source` (the patched copy) through `holdoff-synth`,
 `holdoff-delta`, `holdoff-edit`, `holdoff-repair`, `holdoff-finish` and
-`holdoff-views` to `make signoff-holdoff`. Every stage, target and check of
-the flow is described in the [Narok-TAD Flow](doc/flow.rst).
+`holdoff-views` to `make signoff-holdoff`. `make holdoff-mutants` runs 15
+mutants of the hold-off logic on the patched testbench, and `make
+floorplan-cases` moves one output driver of a final database away and
+expects the floorplan check to fail. Every stage, target and check of the
+flow is described in the [Narok-TAD Flow](doc/flow.rst).
