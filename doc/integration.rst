@@ -803,5 +803,21 @@ section 11.
 12.3 Clock figures
 ------------------
 
-The insertion delays and mean arrivals of release 1.3 are given after its
-sign-off run.
+The clock figures of release 1.3's database E17 (run S15) are given in the
+following table against release 1.2 (E14, S12). The mean arrival is
+sign-off's mean core_clk arrival at the registers, and the insertion delay
+is the own clock check's range on extracted parasitics. Release 1.3 is not
+yet signed off, so these figures can still move with its final database.
+
+===================================  ==================  ==================
+Figure                               Release 1.2 (E14)   Release 1.3 (E17)
+===================================  ==================  ==================
+Mean core_clk arrival, SS            274.4 ps            274.9 ps
+Mean core_clk arrival, FF            164.4 ps            164.7 ps
+Register insertion at SS             271.6 to 328.9 ps   260.9 to 328.8 ps
+Register skew at SS                  57.3 ps             67.9 ps
+Macro clock lead over its registers  17.7 to 56.5 ps     36.7 to 56.6 ps
+===================================  ==================  ==================
+
+The earliest registers of release 1.3 are the 16 MIN_N flops, which are
+written by software only. The views of release 1.3 have not been read back.

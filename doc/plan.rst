@@ -1314,6 +1314,15 @@ configuration, ``signoff/narok_tad_holdoff.toml``, with the locked limits and
 a ``[frozen]`` table that keeps the ports, pins, pin order, outline and
 placement of release 1.2's final database.
 
+The cells of the ECO on E14's layout are shown in the following figure,
+drawn from the final database of run E17 by ``make holdoff-picture``, which
+marks in yellow every cell that release 1.2's final database lacks (202).
+
+.. figure:: figures/narok_tad_holdoff_final.png
+
+   Release 1.3, run E17: the ECO's cells in yellow over release 1.2's
+   layout, coloured by block.
+
 The same script makes a third attempt at release 1.2's open macro clock
 lead. In E14 ``u_lane0/u_state_mem/u_macro/wclk`` led its registers by
 17.7 ps at SS, below the 20 to 60 ps of section 10.3, and E13 had missed the

@@ -103,6 +103,45 @@ if {[sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
 }
 
+# Slew margin. The new wires beside a 63 um scan link of release 1.2 took
+# its slew at SS to 320.5 ps in E17's sign-off, against the kit's 320 ps.
+# The driver of every net above slew_margin_ps takes its LVT twin, which
+# keeps its footprint. Times are in the libraries' unit, ps.
+set slew_margin_ps 300
+set_max_transition $slew_margin_ps [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set library [ord::get_db]
+set faster 0
+set over [regexp -all -line -inline {^(\S+/\S+)\s+\d+\.\d+\s+\d+\.\d+\s+-} $slew_report]
+if {[llength $over] / 2 > 200} {
+  utl::error FLW 957 "Slew margin: [expr {[llength $over] / 2}] pins above $slew_margin_ps ps, more than a margin can mean"
+}
+foreach {line pin_name} $over {
+  set split [string last / $pin_name]
+  set inst_name [string map {[ \\[ ] \\]} [string range $pin_name 0 [expr {$split - 1}]]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # Tree cells carry a slash of the net's name in their own
+    set inst [$block findInst [string map {/ \\/} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 956 "Slew margin: no cell for pin $pin_name"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^(.*_ASAP7_75t_)R$} [[$driver getMaster] getName] -> stem]} {
+        $driver swapMaster [$library findMaster ${stem}L]
+        incr faster
+      }
+    }
+  }
+}
+puts "Drivers given their LVT twin for the slew margin: $faster"
+
 # ============================================================================
 # Legalisation
 # ============================================================================
