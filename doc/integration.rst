@@ -806,8 +806,9 @@ section 11.
 The clock figures of release 1.3's database E17 (run S15) are given in the
 following table against release 1.2 (E14, S12). The mean arrival is
 sign-off's mean core_clk arrival at the registers, and the insertion delay
-is the own clock check's range on extracted parasitics. Release 1.3 is not
-yet signed off, so these figures can still move with its final database.
+is the own clock check's range on extracted parasitics. Run S16 read the
+same clock figures on E17 and signed it off, but release 1.3 is not yet
+released.
 
 ===================================  ==================  ==================
 Figure                               Release 1.2 (E14)   Release 1.3 (E17)

@@ -35,6 +35,25 @@ narok_tad-eco,setup_slack_ns,0.011137
 narok_tad-eco,synth_cells,39276
 narok_tad-eco,timed_endpoints,30935
 narok_tad-eco,wire_length_um,223914
+narok_tad-holdoff,bench_accepted,10300
+narok_tad-holdoff,bench_cycles,10560
+narok_tad-holdoff,bench_latency_cycles,14
+narok_tad-holdoff,bench_windows_closed,65
+narok_tad-holdoff,cell_area_um2,6086.04
+narok_tad-holdoff,core_area_um2,19166.3
+narok_tad-holdoff,descriptor_rate,1
+narok_tad-holdoff,die_area_um2,20407.3
+narok_tad-holdoff,excepted_endpoints,336
+narok_tad-holdoff,exceptions,17
+narok_tad-holdoff,hold_slack_ns,0.003896
+narok_tad-holdoff,max_delays_ns,10.889
+narok_tad-holdoff,period_ns,0.889
+narok_tad-holdoff,power_mw,99.5247
+narok_tad-holdoff,power_outside_macros_mw,19.8156
+narok_tad-holdoff,setup_slack_ns,0.014005
+narok_tad-holdoff,synth_cells,39313
+narok_tad-holdoff,timed_endpoints,31049
+narok_tad-holdoff,wire_length_um,226743
 narok_tad-tree,bench_accepted,10300
 narok_tad-tree,bench_cycles,10560
 narok_tad-tree,bench_latency_cycles,14

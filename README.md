@@ -47,14 +47,14 @@ normal case for a written baseline, alarms on its first descriptors of every
 window (record 2.34). It is an ECO on the database of E14. The RTL change is
 a patch that make applies to a copy, and a script adds the new logic to the
 routed database and routes only the nets that it touches (Narok-TAD
-Specification, section 19). Release 1.3 is **not yet signed off**. Its
-database E17 (commit 85023d9) adds 202 cells to E14, moves and removes none,
-and meets every target of the release in the sign-off run S15 but one pin:
-a scan link of release 1.2, beside new wires, reached 320.5 ps of slew at
-SS against 320 ps, and S15 read SIGNOFF FAIL (28 passed). Equivalence with
-the patched synthesis, the frozen placement, DRC, LVS, 0 router markers,
-setup +13.98 ps at SS and hold +3.90 ps at FF passed. The repair stage now
-gives the driver of every net above 300 ps its LVT twin. The macro clock
+Specification, section 19). Its database E17 (edit of 85023d9, repair
+stage of 207c483) read **SIGNOFF PASS** (29 passed) in run S16, built in
+the working build folder. It adds 202 cells to E14 and moves and removes
+none, with setup +14.01 ps at SS and hold +3.90 ps at FF. An earlier
+sign-off, S15, failed on one pin of release 1.2's scan links at 320.5 ps of
+slew beside new wires, and the repair stage now gives the driver of every
+net above 300 ps its LVT twin. Release 1.3 is not yet released: its
+clean-clone run, release bars, scan shift and view read-back are open. The macro clock
 lead that release 1.2 missed is met at 36.7 to 56.6 ps (record 2.36). The
 ECO's cells are marked on the layout in
 [doc/figures/narok_tad_holdoff_final.png](doc/figures/narok_tad_holdoff_final.png).
@@ -89,18 +89,18 @@ their best figures.
 The following table gives the targets against release 1.0 (run S5, rebuilt
 on a new machine as S8 with the same figures), release 1.1 (ECO run E12,
 signed off in S9), release 1.2 (run E14, signed off in S12) and release
-1.3 (run E17, sign-off run S15, which failed on one pin).
+1.3 (run E17, signed off in S16).
 
 | Target | Specification | Release 1.0, S5 (S8) | Release 1.1, E12 (S9) | Release 1.2, E14 (S12) | Release 1.3 |
 |---|---|---|---|---|---|
-| core_clk setup at SS | 889 ps, slack >= 0 | +11.14 ps (func), +7.34 ns (shift) | +11.14 ps (func), +7.34 ns (shift) | +10.10 ps (func), +7.39 ns (shift) | +13.98 ps (func), +7.38 ns (shift) |
+| core_clk setup at SS | 889 ps, slack >= 0 | +11.14 ps (func), +7.34 ns (shift) | +11.14 ps (func), +7.34 ns (shift) | +10.10 ps (func), +7.39 ns (shift) | +14.01 ps (func), +7.38 ns (shift) |
 | Setup at FF | slack >= 0 | +237.5 ps (func), +7.68 ns (shift) | +233.0 ps (func), +7.68 ns (shift) | +251 ps (func), +7.70 ns (shift) | +247 ps (func) |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +7.70 ps, both modes | +7.71 ps, both modes | +9.49 ps, both modes | +3.90 ps, both modes |
 | Clock network power at the bench's workload | from release 1.2: <= 7.0 mW | 9.55 mW | 9.55 mW | 6.26 mW | 6.26 mW |
 | Power outside the macros | from release 1.2: <= 20.5 mW | 23.2 mW | 23.24 mW | 19.84 mW | 19.82 mW |
 | Total power at the bench's workload | from release 1.2: <= 100.0 mW | 102.9 mW, 79.7 mW in the macros | 102.95 mW, 79.7 mW in the macros | 99.55 mW, 79.71 mW in the macros | 99.53 mW, 79.71 mW in the macros |
 | Hold and delay cells, every step | from release 1.2: <= 600 | 1,143 before the ECO | 1,179 | 816 (open) | 819 (open) |
-| Cells added by an ECO | release 1.3: <= 400, twice the ECO's estimate, no start cell moved or removed | not an ECO | 19 added, none moved, resized or removed (S9a) | not an ECO | 202 added, none moved or removed, 19 start cells swapped to another flavour, 538 nets routed again |
+| Cells added by an ECO | release 1.3: <= 400, twice the ECO's estimate, no start cell moved or removed | not an ECO | 19 added, none moved, resized or removed (S9a) | not an ECO | 202 added, none moved or removed, 21 start cells swapped to another flavour, 547 nets routed again |
 | Late insertion and register skew at SS | own limits 500 and 111 ps; from release 1.2: 360 and 70 ps | 342.0 to 428.5 ps, 86.4 ps | 341.9 to 428.5 ps, 86.5 ps | 271.6 to 328.9 ps, 57.3 ps | 260.9 to 328.8 ps, 67.9 ps |
 | Macro clock lead over its registers | 20 to 60 ps | 27.5 to 47.3 ps | 27.5 to 47.3 ps | 17.7 to 56.5 ps (open) | 36.7 to 56.6 ps |
 | Clock slew at TT | 60 ps (sign-off) | 53.6 ps | 53.6 ps | 52.2 ps | 52.2 ps |
@@ -114,7 +114,7 @@ signed off in S9), release 1.2 (run E14, signed off in S12) and release
 | Signal layers | M1 to M7 | M2 to M7, no global-route overflow | unchanged | M2 to M7, no global-route overflow | M2 to M7 |
 | Router markers | none | 0 after the route and after the ECO route | 0 after the output driver route | 0 after the route and after the ECO route | 0 after the edit's route and after the repair's |
 | Static IR drop | <= 2% per rail | VSS 1.82% (12.7 mV), VDD 1.54% (10.8 mV) | VSS 1.82% (12.7 mV), VDD 1.54% (10.8 mV) | 1.74% (12.2 mV) at most | 1.74% (12.2 mV) at most |
-| Vt mix | SLVT <= 32%, RVT >= 35% | SLVT 0.74%, LVT 3.02%, RVT 96.24% | SLVT 0.74%, LVT 3.02%, RVT 96.24% | SLVT 0.61%, LVT 3.67%, RVT 95.72% | SLVT 0.66%, RVT 95.70% |
+| Vt mix | SLVT <= 32%, RVT >= 35% | SLVT 0.74%, LVT 3.02%, RVT 96.24% | SLVT 0.74%, LVT 3.02%, RVT 96.24% | SLVT 0.61%, LVT 3.67%, RVT 95.72% | SLVT 0.66%, RVT 95.69% |
 | DRC, LVS, routing rules | clean | pass | pass | pass | pass |
 | Descriptor rate | >= 0.999 of one per cycle less 4 per close | 1.000 (bench) | 1.000 (bench) | 1.000 (bench) | 1.000 (bench) |
 | Latency, input to verdict register | <= 16 cycles | 14 (bench) | 14 (bench) | 14 (bench) | 14 (bench) |
@@ -122,7 +122,7 @@ signed off in S9), release 1.2 (run E14, signed off in S12) and release
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; 14 of 15 on the new logic, one equivalent |
 | Scan shift, every chain | passes | passes, 16 chains | passes, 16 chains | passes, 16 chains | not run on E17 |
 | Four-state reset simulation | no control output unknown | passes on the RTL and the final netlist | passes on the RTL and the final netlist | passes on the RTL and the final netlist | passes on the patched RTL and the final netlist |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed in S8) | SIGNOFF PASS (29 passed, frozen included) | SIGNOFF PASS (29 passed) | SIGNOFF FAIL on one pin: 320.5 ps of slew against 320 (S15, 28 passed) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed in S8) | SIGNOFF PASS (29 passed, frozen included) | SIGNOFF PASS (29 passed) | SIGNOFF PASS (29 passed, S16; S15 failed on one pin's slew) |
 
 Closed: specification, interface and review documents (F1 to F6 fixed, F6
 with two targets open), reference model, RTL at `SEGMENTS` = 128 with the
@@ -136,10 +136,9 @@ releases 1.1 and 1.2, the integration notes, and CI.
 
 Open:
 
-- Release 1.3 is not signed off: S15 failed on one pin's slew (above). The
-  repair stage's slew margin that answers it is committed but its run is
-  not recorded. On E17 the scan shift simulation, the hold cell and clock
-  power checks and the read-back of the views did not run. A clean-clone
+- Release 1.3 is signed off in the build folder (S16) but not released.
+  On its database the scan shift simulation, the hold cell and clock power
+  checks and the read-back of the views have not completed. A clean-clone
   `make signoff` and `signoff run --release` of release 1.3 have not been
   run, and release 1.2's `make signoff-tree` has not been run again since
   the Makefile changed (release 1.1's floorplan check was run on both of
@@ -185,7 +184,7 @@ carries. The tags `v1.0` and `v1.1` name the same commits where they exist.
 |---|---|---|---|---|
 | Commit | 10a3e62 | 8e3001b; later commits change only documents and run records | 7f51a5f (flow files as at 567d328, run in S12); later commits change only documents, run records and the reset simulation's folder for `make signoff-1.1`, up to those of release 1.3, which add its ECO and change the Makefile | not yet released; E17 from 85023d9 |
 | Database | `6_final.odb` of run S5 (flow commit 4b6b21f), rebuilt unchanged as S8 | the release 1.0 database with the output driver ECO of run E12 (`eco/output_drivers.tcl`) | `6_final.odb` of run E14 (flow commit 69351f9), variant `tree` from release 1.0's placement | the E14 database with the alarm hold-off ECO (`eco/alarm_holdoff.tcl`, `eco/holdoff_repair.tcl`), flow variant `holdoff` |
-| Verdict | SIGNOFF PASS (S5, S6, S7; S8 on a new machine), every own check passing | SIGNOFF PASS (S9) for the ECO and for the release 1.0 database it starts from, every own check passing on both | SIGNOFF PASS (S12), every own check passing but the two listed targets, which read OPEN | SIGNOFF FAIL (S15) on one pin's slew, 320.5 ps against 320 |
+| Verdict | SIGNOFF PASS (S5, S6, S7; S8 on a new machine), every own check passing | SIGNOFF PASS (S9) for the ECO and for the release 1.0 database it starts from, every own check passing on both | SIGNOFF PASS (S12), every own check passing but the two listed targets, which read OPEN | SIGNOFF PASS (S16) in the build folder; S15 failed on one pin's slew |
 | Release bars | `signoff run signoff/narok_tad.toml --release` passed (S7) | `signoff run signoff/narok_tad_eco.toml --release` passed on a clean clone of 8e3001b (run S10, 30 passed, record 20 of 20), beside a `make signoff` that passed for both databases | `make signoff` passed in one go on a clean clone of 7f51a5f with an empty build folder in 1 h 55 min (run S13), and `signoff run signoff/narok_tad_tree.toml --release` passed on that clone (28 passed, lock N/A there) and on E14 in the build folder of S12 (29 passed) | not yet run |
 | Views | `make views`, in `build/handoff/` | `make eco-views`, in `build/handoff_eco/` | `make tree-views`, in `build/handoff_tree/` | `make holdoff-views`, in `build/handoff_holdoff/` |
 | View read-back | fails: late clock-to-output of 6 to 11 outputs 2.0 to 8.7 ps short (the cause of F5) | passes: LEF and netlist, four Liberty views (790 figures each, 0 beyond 2 ps), both SPEF files, four plain SDC files (1,720 budgets each against sign-off) | passes (R3): LEF and netlist with each net's drivers, four Liberty views (0.7 ps at most), both SPEF files, four plain SDC files (1,720 budgets each, 0.000 ps) | not run on E17 |
