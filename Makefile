@@ -310,6 +310,89 @@ holdoff-views-readback: holdoff-views
 	  VIEWS_WORK=build/views_holdoff READBACK=build/views_readback_holdoff READBACK_SIGNOFF=build/signoff/holdoff
 
 # ============================================================================
+# Release 1.4: reset entry, an ECO on release 1.3's database
+# ============================================================================
+
+# eco/reset_entry.patch goes on top of release 1.3's patch in a copy of its
+# own, whose synthesis is the netlist that sign-off proves the ECO against.
+# The ECO gates desc_ready and the APB answer with their domains'
+# synchronised resets on release 1.3's final database. Both modes add
+# flow/macro_checks.sdc, so the repair also meets the register files'
+# derated setup and hold checks.
+ENTRY_VARIANT := entry
+ENTRY_RESULTS := $(WORK_HOME)/results/asap7/$(DESIGN)/$(ENTRY_VARIANT)
+ENTRY_SOURCE  := build/entry/source
+ENTRY_PATCHES := $(HOLDOFF_PATCH) eco/reset_entry.patch
+ENTRY_SDC     := build/entry/sdc
+HANDOFF_ENTRY := build/handoff_entry
+
+ORFS_ENTRY = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=flow/entry/config.mk \
+               WORK_HOME=$(WORK_HOME) \
+               FLOW_VARIANT=$(ENTRY_VARIANT) \
+               ENTRY_SOURCE=$(abspath $(ENTRY_SOURCE)) \
+               DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: entry-source entry-sdc entry-synth entry-edit entry-repair entry-finish entry-views entry-views-readback \
+        entry-picture do-entry-synth do-entry-edit do-entry-views
+
+entry-source:
+	rm -rf $(ENTRY_SOURCE)
+	mkdir -p $(ENTRY_SOURCE)
+	cp -r --parents $(HOLDOFF_COPIED) tests/test_model.py $(ENTRY_SOURCE)/
+	for patch in $(ENTRY_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ENTRY_SOURCE) < $$patch || exit 1; \
+	done
+	cd $(ENTRY_SOURCE) && python3 model/gen_vectors.py --output tests/cases holdoff
+	python3 eco/design_copy.py $(ENTRY_SOURCE)/design.json $(ENTRY_SOURCE) $(ENTRY_SOURCE)/design_copy.json
+
+# Mode SDCs of the release, for its views
+entry-sdc:
+	mkdir -p $(ENTRY_SDC)
+	cat flow/narok_tad.sdc flow/macro_checks.sdc > $(ENTRY_SDC)/narok_tad.sdc
+	cat flow/narok_tad_shift.sdc flow/macro_checks.sdc > $(ENTRY_SDC)/narok_tad_shift.sdc
+
+entry-synth:
+	$(STAGE) entry_synth "" "$(ENTRY_PATCHES) $(HOLDOFF_COPIED) flow/entry/config.mk flow/config.mk flow/narok_tad_flow.sdc" \
+	  $(ENTRY_RESULTS)/1_2_yosys.v -- $(MAKE) --no-print-directory do-entry-synth
+
+do-entry-synth: entry-source
+	$(ORFS_ENTRY) do-yosys-canonicalize do-yosys
+
+# Release 1.3's final database and SDC, with the register files' check derate
+entry-edit: holdoff-finish
+	$(STAGE) entry_edit holdoff_finish "eco/reset_entry.tcl flow/extract.tcl flow/macro_checks.sdc" \
+	  $(ENTRY_RESULTS)/5_2_route.spef -- $(MAKE) --no-print-directory do-entry-edit
+
+do-entry-edit:
+	mkdir -p $(ENTRY_RESULTS)
+	rm -f $(ENTRY_RESULTS)/5_* $(ENTRY_RESULTS)/6_*
+	ln -s $(abspath $(HOLDOFF_RESULTS)/6_final.odb) $(ENTRY_RESULTS)/5_0_start.odb
+	cat $(HOLDOFF_RESULTS)/6_final.sdc flow/macro_checks.sdc > $(ENTRY_RESULTS)/5_1_grt.sdc
+	$(ORFS_ENTRY) run RUN_SCRIPT=$(abspath eco/reset_entry.tcl)
+	EXTRACT_STAGE=5_2_route $(ORFS_ENTRY) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+
+entry-repair: entry-edit
+	$(STAGE) entry_repair entry_edit "eco/entry_repair.tcl" $(ENTRY_RESULTS)/5_3_fillcell.odb -- \
+	  $(ORFS_ENTRY) run RUN_SCRIPT=$(abspath eco/entry_repair.tcl)
+
+entry-finish: entry-repair
+	$(STAGE) entry_finish entry_repair "flow/final_report.tcl" $(ENTRY_RESULTS)/6_final.gds -- \
+	  $(ORFS_ENTRY) PRE_FINAL_REPORT_TCL=$(abspath flow/final_report.tcl) do-5_route do-5_route.sdc do-finish do-gds
+
+entry-views: entry-finish
+	$(STAGE) entry_views entry_finish "flow/narok_tad.sdc flow/narok_tad_shift.sdc flow/macro_checks.sdc $(VIEWS_SCRIPTS)" \
+	  $(HANDOFF_ENTRY)/narok_tad.lef -- $(MAKE) --no-print-directory do-entry-views
+
+do-entry-views: entry-sdc
+	$(MAKE) --no-print-directory do-views HANDOFF=$(HANDOFF_ENTRY) VIEWS_FROM=$(ENTRY_RESULTS) VIEWS_WORK=build/views_entry \
+	  FUNC_SDC=$(ENTRY_SDC)/narok_tad.sdc SHIFT_SDC=$(ENTRY_SDC)/narok_tad_shift.sdc
+
+entry-views-readback: entry-views
+	$(MAKE) --no-print-directory do-views-readback HANDOFF=$(HANDOFF_ENTRY) VIEWS_FROM=$(ENTRY_RESULTS) \
+	  VIEWS_WORK=build/views_entry READBACK=build/views_readback_entry READBACK_SIGNOFF=build/signoff/entry
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -321,6 +404,8 @@ holdoff-views-readback: holdoff-views
 # flow's own extraction of the final database.
 HANDOFF     ?= build/handoff
 HANDOFF_ECO := build/handoff_eco
+FUNC_SDC    ?= flow/narok_tad.sdc
+SHIFT_SDC   ?= flow/narok_tad_shift.sdc
 VIEWS_FROM  ?= $(RESULTS_DIR)
 VIEWS_WORK  ?= build/views
 
@@ -386,10 +471,10 @@ endef
 
 .PHONY: do-resolved-sdc
 do-resolved-sdc:
-	$(call resolved_sdc,func,flow/narok_tad.sdc,slow)
-	$(call resolved_sdc,func,flow/narok_tad.sdc,fast)
-	$(call resolved_sdc,shift,flow/narok_tad_shift.sdc,slow)
-	$(call resolved_sdc,shift,flow/narok_tad_shift.sdc,fast)
+	$(call resolved_sdc,func,$(FUNC_SDC),slow)
+	$(call resolved_sdc,func,$(FUNC_SDC),fast)
+	$(call resolved_sdc,shift,$(SHIFT_SDC),slow)
+	$(call resolved_sdc,shift,$(SHIFT_SDC),fast)
 
 .PHONY: do-views
 do-views:
@@ -397,11 +482,11 @@ do-views:
 	mkdir -p $(HANDOFF) $(VIEWS_RESULTS)
 	ln -s $(abspath $(VIEWS_FROM)/6_final.odb) $(VIEWS_RESULTS)/6_final.odb
 	cp $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final.v $(HANDOFF)/
-	cp flow/narok_tad.sdc flow/narok_tad_shift.sdc $(HANDOFF)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF)/
 	cp $(VIEWS_FROM)/6_final.spef $(HANDOFF)/$(DESIGN)_slow.spef
 	cp $(VIEWS_FROM)/6_final.spef $(HANDOFF)/$(DESIGN)_fast.spef
-	$(call views_sdc,func,flow/narok_tad.sdc)
-	$(call views_sdc,shift,flow/narok_tad_shift.sdc)
+	$(call views_sdc,func,$(FUNC_SDC))
+	$(call views_sdc,shift,$(SHIFT_SDC))
 	$(call timing_view,func,slow,$(DESIGN))
 	$(call timing_view,func,fast,$(DESIGN))
 	$(call timing_view,shift,slow,$(DESIGN)_shift)
@@ -615,13 +700,18 @@ power-sources: floorplan
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb
 
-# Model tests, the function group of sign-off, the flow through placement,
-# the floorplan and scan targets, the Vt mix and the early constraint check
+# Model tests, the function group of sign-off on the RTL and on the release's
+# patched copy, four-state reset simulation of both, the flow through
+# placement, the floorplan and scan targets, the Vt mix and the early
+# constraint check
 ci: check-floorplan
 	python3 -m pytest -q tests
 	tests/reset_x/run.sh
 	$(MAKE) vt-mix VT_STAGE=3_place
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) --no-print-directory entry-source
+	tests/reset_x/run.sh $(ENTRY_SOURCE)/rtl
+	signoff run signoff/$(DESIGN)_entry.toml --only lock,design,bench,coverage,mutants --out build/signoff/entry_function
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out build/signoff/early
 
 # Four-state reset simulation in Icarus, of the RTL and of the final netlist
@@ -740,15 +830,9 @@ floorplan-cases:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
 SIGNOFF_FLAGS ?=
 
-# Release 1.3: release 1.2's database and the ECO on it, signed off one
-# after the other, since two sign-offs beside a router ran out of memory
-# (record 2.32)
-signoff:
-	@status=0; \
-	for target in signoff-tree signoff-holdoff; do \
-	  if $(MAKE) --no-print-directory $$target; then echo "=== passed: $$target"; else echo "=== FAILED: $$target"; status=1; fi; \
-	done; \
-	exit $$status
+# Release 1.4: release 1.2's build, release 1.3's ECO on it and the reset
+# entry ECO on that, signed off with the checks of its database
+signoff: signoff-entry
 
 # Release 1.1: every stage of release 1.0 to GDS and its views, the output
 # driver ECO on that database and the ECO's views, then both databases
@@ -756,7 +840,7 @@ signoff:
 signoff-1.1: views eco-views
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-base signoff-eco
 
-.PHONY: signoff-1.1 signoff-base signoff-eco signoff-tree signoff-holdoff
+.PHONY: signoff-1.1 signoff-base signoff-eco signoff-tree signoff-holdoff signoff-entry
 signoff-tree: tree-views
 	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_tree.toml \
 	  SIGNOFF_OUT=build/signoff/tree CHECK_VARIANT=$(TREE_VARIANT) CHECKS_DIR=build/checks_tree \
@@ -770,6 +854,17 @@ signoff-holdoff: holdoff-synth holdoff-views
 	  CLOCK_INSERTION_MAX_PS=360 CLOCK_SKEW_MAX_PS=70 HOLD_LIMIT=600 RESET_X_RTL=$(HOLDOFF_SOURCE)/rtl \
 	  CLOCK_PENDING="$(HOLDOFF_PENDING_CLOCK)" HOLD_PENDING=$(HOLDOFF_PENDING_HOLD) \
 	  SIGNOFF_EXTRA="$(MAKE) --no-print-directory holdoff-views-readback"
+
+signoff-entry: entry-synth entry-views
+	$(MAKE) --no-print-directory signoff-database SIGNOFF_CONFIG=signoff/$(DESIGN)_entry.toml \
+	  SIGNOFF_OUT=build/signoff/entry CHECK_VARIANT=$(ENTRY_VARIANT) CHECKS_DIR=build/checks_entry \
+	  CLOCK_INSERTION_MAX_PS=360 CLOCK_SKEW_MAX_PS=70 HOLD_LIMIT=600 RESET_X_RTL=$(ENTRY_SOURCE)/rtl \
+	  CLOCK_PENDING="$(ENTRY_PENDING_CLOCK)" HOLD_PENDING=$(ENTRY_PENDING_HOLD) \
+	  SIGNOFF_EXTRA="$(MAKE) --no-print-directory entry-views-readback"
+
+# Keys of release 1.4's own targets in signoff/pending
+ENTRY_PENDING_CLOCK := insertion=entry_insertion skew=entry_skew lead=entry_macro_lead
+ENTRY_PENDING_HOLD  := entry_hold_cells
 
 # Keys of release 1.3's own targets in signoff/pending
 HOLDOFF_PENDING_CLOCK := insertion=holdoff_insertion skew=holdoff_skew lead=holdoff_macro_lead

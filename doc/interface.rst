@@ -16,9 +16,10 @@ Specification, sections 4 to 8.
 1.1 Port list
 -------------
 
-The ports are listed in the following table. Every output is driven directly
-from a register. The edges are those of the L outline, whose notch is in the
-upper right.
+The ports are listed in the following table. Every output is driven from a
+register, and ``desc_ready``, ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` pass an AND with the synchronised reset of their domain. The
+edges are those of the L outline, whose notch is in the upper right.
 
 =================  ===  ====  ==========  ==============  ====================================================
 Port               Dir  Bits  Clock       Edge            Function
@@ -104,15 +105,18 @@ not depend on the pattern of ``desc_valid``, on stalls or on idle cycles.
 
 A descriptor is transferred at a rising edge of ``core_clk`` at which
 ``desc_valid`` and ``desc_ready`` are both high, and its fields are sampled at
-that edge alone. ``desc_ready`` comes from a register and does not depend on
-``desc_valid``. The parser may raise or drop ``desc_valid``, and change the
-fields, in any cycle. A descriptor offered while ``desc_ready`` is low is not
-transferred.
+that edge alone. ``desc_ready`` is a register ANDed with the core's
+synchronised reset, and it does not depend on ``desc_valid``. The parser may
+raise or drop ``desc_valid``, and change the fields, in any cycle. A
+descriptor offered while ``desc_ready`` is low is not transferred.
 
 ``desc_ready`` is high except in the following cases.
 
-- It is low while the core is in reset, and for the 128 initialisation cycles
-  after the reset ends.
+- It is low in every cycle in which the core's synchronised reset is asserted,
+  so it falls just after the edge at which that reset asserts (section 9.1),
+  and no descriptor is transferred while the core is in reset. It stays low
+  through initialisation and rises at the 128th edge after the edge at which
+  the core's registers leave reset.
 - It is low for four cycles for each closed window. When a closing descriptor
   is transferred at edge 0, ``desc_ready`` falls after edge 6 and rises after
   edge 10, so the edges 7 to 10 transfer nothing. Six further descriptors can
@@ -152,21 +156,23 @@ without protection or strobes. A transfer starts with one setup cycle
 cycle to the end of the transfer. ``apb_paddr[11:2]`` selects a 32-bit word,
 ``apb_paddr[1:0]`` is ignored, and every write is a whole word.
 
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from registers.
-``apb_pready`` is high for one cycle in each transfer, and the slave adds at
-least one wait state. ``apb_prdata`` holds the read data in that cycle, and it
-is 0 when ``apb_pslverr`` is high. ``apb_prdata`` and ``apb_pslverr`` are 0 in
-every other cycle. A field's unused bits read as 0 and are
-ignored on a write.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` come from registers ANDed
+with the APB side's synchronised reset. ``apb_pready`` is high for one cycle
+in each transfer, and the slave adds at least one wait state. ``apb_prdata``
+holds the read data in that cycle, and it is 0 when ``apb_pslverr`` is high.
+For a write it is 0 in that cycle too. ``apb_prdata`` and ``apb_pslverr`` are
+0 in every other cycle. A field's unused bits read as 0 and are ignored on a
+write.
 
 5.2 Answers
 -----------
 
 The APB side answers every access to STATUS by itself, and never with an error.
-It also refuses at once every access to a core register while its synchronised
-CORE_READY is 0. These answers end after exactly one wait state. Every other
-access crosses the bridge of section 5.3. The outcome of each kind of access is
-given in the following table.
+It also refuses at once every other access, to a mapped offset or not, while
+its synchronised CORE_READY is 0. These answers end after exactly one wait
+state. Every other access crosses the bridge of section 5.3, and so do the
+refusals for a value or an offset. The outcome of each kind of access is given
+in the following table.
 
 +--------------------------------------+------------------------------------------------+
 | Access                               | Outcome                                        |
@@ -176,8 +182,8 @@ given in the following table.
 +--------------------------------------+------------------------------------------------+
 | Write to STATUS                      | Has no effect and ends with no error.          |
 +--------------------------------------+------------------------------------------------+
-| Access to a core register while      | Ends at once with pslverr and has no effect.   |
-| CORE_READY is 0                      |                                                |
+| Access to any offset other than      | Ends at once with pslverr and has no effect.   |
+| STATUS while CORE_READY is 0         |                                                |
 +--------------------------------------+------------------------------------------------+
 | Read of a core register              | Returns the register over the bridge.          |
 +--------------------------------------+------------------------------------------------+
@@ -236,12 +242,15 @@ resets.
 5.4 Access times
 ----------------
 
-STATUS reads and refused accesses take one wait state. At the rated clocks, an
-access to a core register ends within eight ``apb_clk`` cycles of its first
-access cycle, including the wait for the acknowledge of the access before it
-to fall. A BASELINE write waits in addition for its slot, at most 1,024
-``core_clk`` cycles and usually much less. A testbench must accept any number
-of wait states.
+STATUS accesses and accesses refused while CORE_READY is 0 take one wait
+state. At the rated clocks, an access to a core register ends in at most eight
+access cycles, the one with ``apb_pready`` included. This bound covers the
+wait for the acknowledge of the access before it to fall. A BASELINE write
+waits in addition for its slot, which is the first free slot after the core
+has performed the write (Narok-TAD Specification, section 6). This wait is at
+most 1,024 ``core_clk`` cycles and usually much less. An access that follows a
+BASELINE write cut by ``apb_rst_n`` also waits for that write's slot. A
+testbench must accept any number of wait states.
 
 
 6 Registers
@@ -367,9 +376,11 @@ the last write that was not refused, not the contents of the memory.
 core domain, passed through a two-flop synchroniser into ``apb_clk`` and
 registered again. ``irq`` therefore follows IRQ_STATUS within four ``apb_clk``
 edges. When a write to EVENT_STATUS clears the last enabled event, ``irq`` can
-stay high for up to three ``apb_clk`` cycles after the write has ended. It is
-low while ``apb_rst_n`` is asserted and while the core is in reset, and it
-follows IRQ_STATUS again within two edges after ``apb_rst_n`` ends.
+stay high for up to three ``apb_clk`` cycles after the write has ended. It
+falls at the edge after the APB side's synchronised reset asserts and stays
+low until the edge at which the APB side's registers leave reset (section
+9.1). It follows IRQ_STATUS again from that edge. A core reset clears it as
+section 9.2 gives.
 
 
 8 Window report
@@ -417,17 +428,21 @@ within three ``apb_clk`` edges.
 +------------------------+-----------------------------------+-------------------------------+
 | Item                   | While the core is in reset        | After the reset               |
 +========================+===================================+===============================+
-| desc_ready             | Low from the edge after the       | Low through the 128           |
-|                        | synchronised reset asserts.       | initialisation cycles, then   |
-|                        |                                   | high.                         |
+| desc_ready             | Low in every cycle in which the   | Low through initialisation.   |
+|                        | synchronised reset is asserted,   | Rises at the 128th edge after |
+|                        | from just after the edge at which | the edge at which the core's  |
+|                        | it asserts (section 9.1). No      | registers leave reset.        |
+|                        | descriptor is transferred while   |                               |
+|                        | the core is in reset.             |                               |
 +------------------------+-----------------------------------+-------------------------------+
 | Descriptors in flight  | Discarded without verdicts,       | None.                         |
 |                        | including any transferred between |                               |
-|                        | the fall of the pin and the reset |                               |
-|                        | taking hold.                      |                               |
+|                        | the fall of the pin and the edge  |                               |
+|                        | at which the synchronised reset   |                               |
+|                        | asserts, that edge included.      |                               |
 +------------------------+-----------------------------------+-------------------------------+
-| verdict_valid          | Low from the same edge.           | The first verdict comes 14    |
-|                        |                                   | cycles after the first        |
+| verdict_valid          | Low from the edge after the       | The first verdict comes 14    |
+|                        | synchronised reset asserts.       | cycles after the first        |
 |                        |                                   | transfer.                     |
 +------------------------+-----------------------------------+-------------------------------+
 | Counts, N, S, baseline | Not written.                      | Zero after initialisation.    |
@@ -442,7 +457,9 @@ within three ``apb_clk`` edges.
 | count                  |                                   |                               |
 +------------------------+-----------------------------------+-------------------------------+
 | EVENT_STATUS,          | 0. irq falls within four apb_clk  | Set again by new events only. |
-| IRQ_STATUS and irq     | edges.                            |                               |
+| IRQ_STATUS and irq     | edges after the edge at which the |                               |
+|                        | core's registers take their reset |                               |
+|                        | values.                           |                               |
 +------------------------+-----------------------------------+-------------------------------+
 | STATUS                 | CORE_ACTIVE and CORE_READY fall   | CORE_ACTIVE rises within      |
 |                        | within three apb_clk edges.       | three apb_clk edges of the    |
@@ -474,14 +491,18 @@ following table.
 +------------------------+--------------------------------+----------------------------------+
 | Item                   | While the APB side is in reset | After the reset                  |
 +========================+================================+==================================+
-| apb_pready and         | Low. No access is answered.    | Answers from the first access.   |
-| apb_pslverr            |                                |                                  |
+| apb_pready,            | Low in every cycle in which    | Answers from the first access.   |
+| apb_pslverr and        | the synchronised reset is      |                                  |
+| apb_prdata             | asserted, from just after the  |                                  |
+|                        | edge at which it asserts. No   |                                  |
+|                        | access is answered.            |                                  |
 +------------------------+--------------------------------+----------------------------------+
-| irq                    | Low.                           | Follows IRQ_STATUS within two    |
-|                        |                                | apb_clk edges.                   |
+| irq                    | Low from the edge after the    | Follows IRQ_STATUS from the      |
+|                        | synchronised reset asserts.    | edge at which the registers      |
+|                        |                                | leave reset (section 9.1).       |
 +------------------------+--------------------------------+----------------------------------+
-| req                    | Low.                           | Raised by the next access to a   |
-|                        |                                | core register.                   |
+| req                    | Low from the edge after the    | Raised by the next access to a   |
+|                        | synchronised reset asserts.    | core register.                   |
 +------------------------+--------------------------------+----------------------------------+
 | Access cut by the      | Not answered.                  | Its effect may or may not take   |
 | reset                  |                                | place. An operation that the     |
@@ -514,9 +535,9 @@ following table.
 +----------------------------+--------------------------------+------------------------------+
 | Phase                      | STATUS read                    | Core register access         |
 +============================+================================+==============================+
-| apb_rst_n asserted         | Not answered, apb_pready stays | Same as STATUS.              |
-|                            | low. An access still held when |                              |
-|                            | the reset ends is served then. |                              |
+| apb_rst_n asserted         | Not answered, apb_pready stays | Same as STATUS. It can then  |
+|                            | low. An access still held when | take effect twice, once as   |
+|                            | the reset ends is served then. | the abandoned request.       |
 +----------------------------+--------------------------------+------------------------------+
 | First access after         | Served, after up to two added  | Served when CORE_READY is 1, |
 | apb_rst_n rises, its setup | wait states while the          | else pslverr.                |
@@ -594,7 +615,11 @@ The outcome wherever two requests can meet on one counter, word, group,
 register or handshake is given in the following table. Distance is counted in
 ``core_clk`` cycles between the two transfers, so idle cycles and stalls
 count. Where the table says that the order is free, a testbench must accept
-each outcome that it names.
+each outcome that it names. At the rated clocks every descriptor transferred
+before the setup cycle of a write to WINDOW, LANE_ENABLE, ALARM_HOLDOFF or a
+seed uses the old value, because the write takes effect at least two
+``apb_clk`` cycles after that cycle begins and a descriptor last uses these
+values 13 ``core_clk`` cycles after its transfer.
 
 +------------------------------------------+----------------------------------------------------+
 | Case                                     | Outcome                                            |
@@ -666,12 +691,7 @@ each outcome that it names.
 +------------------------------------------+----------------------------------------------------+
 | A LANE_ENABLE, ALARM_HOLDOFF or          | The new value applies from one switch point on,    |
 | IRQ_ENABLE write in mid-traffic.         | and to every verdict of a descriptor transferred   |
-|                                          | after the write ends. For ALARM_HOLDOFF, every     |
-|                                          | descriptor transferred before the write's setup    |
-|                                          | cycle also uses the old MIN_N at the rated clocks, |
-|                                          | because N meets MIN_N nine core cycles after the   |
-|                                          | transfer and the write takes effect at least one   |
-|                                          | apb_clk cycle after its setup cycle.               |
+|                                          | after the write ends.                              |
 +------------------------------------------+----------------------------------------------------+
 | A write of 1 to an EVENT_STATUS bit in   | Set wins. The bit stays set, and so does irq if it |
 | the core cycle in which a new event sets | is enabled.                                        |

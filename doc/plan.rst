@@ -371,14 +371,16 @@ that the queue never overflows.
 ==========================
 
 A write to the BASELINE register becomes a configuration operation with lane,
-group, baseline and band. The ingress sends it down the pipeline in a free
-slot, which is a cycle with ``desc_valid`` low while ``desc_ready`` is high, or
-a bubble of phase 2 or 3. When no free slot has come within 1,024 cycles of the
-operation becoming pending, the ingress holds ``ready_q`` low for one cycle,
-with a zero stall count, and uses that cycle. Sustained traffic therefore loses
-at most one cycle in 1,024 to configuration, and none when a gap or a window
-close comes within that time. At most one operation is pending, because the APB
-write completes only when its slot has issued.
+group, baseline and band. The ingress sends it down the pipeline in the first
+free slot after the edge at which the core performs the write, which is the
+edge after it captures the request. A free slot is a cycle with ``desc_valid``
+low while ``desc_ready`` is high, or a bubble of phase 2 or 3. When no free
+slot has come within 1,024 cycles of the operation becoming pending, the
+ingress holds ``ready_q`` low for one cycle, with a zero stall count, and uses
+that cycle. Sustained traffic therefore loses at most one cycle in 1,024 to
+configuration, and none when a gap or a window close comes within that time.
+At most one operation is pending, because the APB write completes only when
+its slot has issued.
 
 The operation writes baseline and band at A with mask bits 63:44, and the
 forwarding of section 4.3 gives the new values to every younger descriptor of

@@ -4,18 +4,6 @@
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["flow/narok_tad.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/narok_tad_shift.sdc"]
-
-# ----------------------------------------------------------------------------
 # Port budgets not given by the specification
 # ----------------------------------------------------------------------------
 

@@ -3,7 +3,8 @@
 # Sign-off configuration of the output driver ECO
 # ----------------------------------------------------------------------------
 
-include = ["signoff/narok_tad.limits.toml", "signoff/narok_tad.sources.toml", "signoff/narok_tad.common.toml"]
+include = ["signoff/narok_tad.limits.toml", "signoff/narok_tad.sources.toml", "signoff/narok_tad.common.toml",
+           "signoff/narok_tad.modes.toml"]
 name     = "narok_tad-eco"
 design   = "design.json"
 patience = 3

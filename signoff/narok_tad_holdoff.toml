@@ -3,7 +3,8 @@
 # Sign-off configuration of release 1.3, the alarm hold-off ECO
 # ----------------------------------------------------------------------------
 
-include = ["signoff/narok_tad.limits.toml", "signoff/narok_tad.sources.toml", "signoff/narok_tad.common.toml"]
+include = ["signoff/narok_tad.limits.toml", "signoff/narok_tad.sources.toml", "signoff/narok_tad.common.toml",
+           "signoff/narok_tad.modes.toml"]
 name     = "narok_tad-holdoff"
 design   = "build/holdoff/source/design_copy.json"
 patience = 3

@@ -3,7 +3,8 @@
 # Sign-off configuration of release 1.2, the rebuilt clock tree
 # ----------------------------------------------------------------------------
 
-include = ["signoff/narok_tad.limits.toml", "signoff/narok_tad.sources.toml", "signoff/narok_tad.common.toml"]
+include = ["signoff/narok_tad.limits.toml", "signoff/narok_tad.sources.toml", "signoff/narok_tad.common.toml",
+           "signoff/narok_tad.modes.toml"]
 name     = "narok_tad-tree"
 design   = "design.json"
 patience = 3
