@@ -346,6 +346,11 @@ entry-source:
 	cd $(ENTRY_SOURCE) && python3 model/gen_vectors.py --output tests/cases holdoff
 	python3 eco/design_copy.py $(ENTRY_SOURCE)/design.json $(ENTRY_SOURCE) $(ENTRY_SOURCE)/design_copy.json
 
+# Mutants of the reset entry gates on the bench of the patched copy
+.PHONY: entry-mutants
+entry-mutants: entry-source
+	python3 tests/entry_mutants/mutate.py $(ENTRY_SOURCE) build/entry/mutants
+
 # Mode SDCs of the release, for its views
 entry-sdc:
 	mkdir -p $(ENTRY_SDC)

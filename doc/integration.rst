@@ -611,7 +611,10 @@ still holds for run S9, whose sign-off reports the macros' power and the IR
 drop as estimates and treats both macros as black boxes in DRC and LVS.
 
 - Setup and hold at the macros' pins at SS and FF, which use the typical view
-  with a 10% derate in place of a view at each corner.
+  in place of a view at each corner. From release 1.4 both modes derate the
+  macros' delays and their setup and hold checks by 10%. Releases 1.0 to 1.3
+  derate only the delays, so their checks at the macros' pins are the bare
+  typical 50 ps.
 - The power of the workload run and the IR drop of section 6.2, which take
   the macros' power from that view and the sign-off adder.
 - DRC and LVS near the macros, whose cells are empty in the GDS.

@@ -175,8 +175,9 @@ count words with the full mask. Both clocks of every macro are ``core_clk``,
 ungated. A masked write at the ``wclk`` edge leaves ``mem = (mem & ~wmask) |
 (wdata & wmask)``. Read data appears 218 ps after the ``rclk`` edge that
 samples ``raddr_in`` and ``ren_in``, or 240 ps with the 10% derate for a
-typical-only view, and every input needs 50 ps of setup and hold. These
-figures come from the typical-only view of the platform and are estimates.
+typical-only view, and every input needs 50 ps of setup and hold, or 55 ps
+with that derate. These figures come from the typical-only view of the
+platform and are estimates.
 
 Because the behavioural model of the platform has other ports than the LEF, the
 project writes its own model of each macro in ``tb/models/`` with exactly the
@@ -912,7 +913,8 @@ routes into it.
 ------------------
 
 The budgets below are at SS with 27 ps of setup uncertainty and a 5% derate,
-and 10% on the macros, which have only a typical view. The estimates were made
+and 10% on the macros' delays and on their setup and hold checks, because
+they have only a typical view. The estimates were made
 before synthesis and are to be replaced by placed figures. A
 register-to-register path has 862 ps. A path that ends at a macro input has 772
 ps, because the macro needs 50 ps of setup and its clock arrives about 40 ps
@@ -1334,3 +1336,79 @@ registers by 15.6 ps (E17a, record 2.36), because the pad's BUFx2 then drove
 the long wire to the macro. The pin therefore keeps its feed, and the feed
 buffer and the pad ahead of it take their SLVT twins, which keep footprint,
 place and wires.
+
+
+20 Release 1.4 reset entry
+==========================
+
+20.1 Function
+-------------
+
+Release 1.4 holds ``desc_ready`` low in every cycle in which the core's
+synchronised reset is asserted, and ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` low in every cycle in which the APB side's is asserted
+(Narok-TAD Interface Specification, sections 3 and 9). The registers behind
+these ports clear only at the edge after the synchronised reset asserts, so
+each port is its register ANDed with the synchronised reset of its domain.
+The AND follows the synchroniser's output, so it also covers the case of the
+interface's section 9.1 in which the reset asserts at the second edge. No
+register is added, and every other port keeps its timing. ``verdict_valid``
+and ``irq`` carry no transfer and keep their registers' edges.
+
+Both modes also derate the register files' setup and hold checks by 10%,
+so that every macro input is signed off against 55 ps (section 3).
+OpenSTA applies a ``-cell_delay`` derate only to the macros' delays, so the
+checks take a ``-cell_check`` derate of their own in
+``flow/macro_checks.sdc``, which release 1.4's modes read after the mode
+SDCs.
+
+20.2 Verification
+-----------------
+
+The change is the patch ``eco/reset_entry.patch``, which make applies after
+release 1.3's patch to a copy in ``build/entry/source``. It carries two
+tests of the testbench. ``core_entry`` runs eight core resets of the minimum
+length under full traffic, with the pin falling at a different sixteenth of
+the core cycle each time, and counts descriptors transferred at the edges at
+which the synchronised reset is asserted. ``apb_entry`` sweeps an APB reset
+across the answer of STATUS and SEED_LENGTH reads in tenths of a cycle and
+counts answers, and non-zero answer outputs, in those cycles. Both counts
+must be 0. The bench finds those edges from the pins alone, as the
+interface's section 9.1 gives them. The tests run after ``resets`` and
+``bridge_resets`` in the same runs, so the bench keeps its twelve runs.
+
+20.3 ECO
+--------
+
+The ECO edits the final database of release 1.3. ``eco/reset_entry.tcl``
+adds the following cells.
+
+- One AND2x2 between the register and the output buffer of ``desc_ready``,
+  next to the buffer, which reads the core's reset from the net of the
+  reset tree whose driver stands nearest.
+- 34 AND2x2 between the APB answer's registers and their output buffers,
+  each next to its buffer.
+- Three BUFx4f that tap the APB reset tree for the 34 gates, one for each
+  group of up to 12 neighbouring pins.
+
+Every start cell is locked, and only the nets that the ECO touches are
+routed again. ``eco/entry_repair.tcl`` then repairs timing with both modes'
+check derate on the routed and extracted database, on paths below 10 ps of
+setup or 2 ps of hold, as release 1.3's repair does. The ECO's own estimate
+of the cells that it adds is given in the following table.
+
+======================================================  =====
+Part                                                    Cells
+======================================================  =====
+AND gates                                               35
+Reset taps                                              3
+Timing repair, at most                                  12
+Total                                                   50
+======================================================  =====
+
+The goal of release 1.4 is at most twice that estimate, 100 added cells,
+with no start cell moved or removed. The ECO has its own sign-off
+configuration, ``signoff/narok_tad_entry.toml``, with the locked limits and
+a ``[frozen]`` table that keeps the ports, pins, pin order, outline and
+placement of release 1.3's final database.
+

@@ -145,7 +145,7 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
        end
      end
  
-@@ -4073,6 +4078,252 @@
+@@ -4073,6 +4078,283 @@
    endtask
  
    // ==========================================================================
@@ -258,6 +258,7 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
 +  int          apb_entry_held      = 0;
 +  int          apb_entry_answers   = 0;
 +  int          apb_entry_outputs   = 0;
++  int          apb_entry_errors    = 0;
 +  int          apb_answers         = 0;
 +  bit          apb_answer_in_reset = 1'b0;
 +  logic [31:0] apb_answer_data;
@@ -285,17 +286,23 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
 +      if (apb_in_reset && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)) begin
 +        apb_entry_outputs++;
 +      end
++      if (apb_in_reset && apb_pslverr !== 1'b0) begin
++        apb_entry_errors++;
++      end
 +    end
 +    apb_high_samples = count_high_samples(apb_rst_n, apb_high_samples);
 +  end
 +
-+  // One read held until it is answered. With offset_ps at 0 or above, the
++  // One access held until it is answered. With offset_ps at 0 or above, the
 +  // APB reset pin falls that long after the setup negedge, for the minimum
 +  // length. Returns the negedges from setup to the answer.
-+  task automatic entry_access(input logic [11:0] address, input logic [31:0] expected, input int offset_ps,
++  task automatic entry_access(input bit write, input logic [11:0] address, input logic [31:0] data,
++                              input logic [31:0] expected, input bit expected_error, input int offset_ps,
 +                              output int answer_cycles);
-+    int answers_before;
++    string kind;
++    int    answers_before;
 +
++    kind = write ? "write" : "read";
 +    @(negedge apb_clk);
 +    answers_before = apb_answers;
 +    entry_reset_done = offset_ps < 0;
@@ -312,9 +319,9 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
 +    end
 +    apb_psel = 1'b1;
 +    apb_penable = 1'b0;
-+    apb_pwrite = 1'b0;
++    apb_pwrite = write;
 +    apb_paddr = address;
-+    apb_pwdata = 32'h0;
++    apb_pwdata = data;
 +    @(negedge apb_clk);
 +    apb_penable = 1'b1;
 +    answer_cycles = 1;
@@ -326,48 +333,55 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
 +    apb_penable = 1'b0;
 +
 +    if (apb_answers == answers_before) begin
-+      report_error($sformatf("read of 0x%03h was never answered", address));
++      report_error($sformatf("%s of 0x%03h was never answered", kind, address));
 +    end
-+    else if (!apb_answer_in_reset && (apb_answer_error !== 1'b0 || apb_answer_data !== expected)) begin
-+      report_error($sformatf("read of 0x%03h, reset pin falling at %0d ps: pslverr %b data 0x%08h, expected 0x%08h",
-+                             address, offset_ps, apb_answer_error, apb_answer_data, expected));
++    else if (!apb_answer_in_reset && (apb_answer_error !== expected_error || apb_answer_data !== expected)) begin
++      report_error($sformatf("%s of 0x%03h, reset pin falling at %0d ps: pslverr %b data 0x%08h, expected %b and 0x%08h",
++                             kind, address, offset_ps, apb_answer_error, apb_answer_data, expected_error, expected));
 +    end
 +    wait (entry_reset_done);
 +    wait_apb(3);
 +  endtask
 +
 +  // The pin falls at tenths of an APB cycle, half a tenth off the edges
-+  task automatic entry_sweep(logic [11:0] address, logic [31:0] expected, int cycles);
-+    int first;
-+    int held;
-+    int answers;
-+    int outputs;
-+    int answer_cycles;
++  task automatic entry_sweep(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] expected,
++                             bit expected_error, int cycles);
++    string kind;
++    int    first;
++    int    held;
++    int    answers;
++    int    outputs;
++    int    errors;
++    int    answer_cycles;
 +
++    kind = write ? "write" : "read";
 +    first = apb_entry_first;
 +    held = apb_entry_held;
 +    answers = apb_entry_answers;
 +    outputs = apb_entry_outputs;
++    errors = apb_entry_errors;
 +    /* verilator unroll_disable */
 +    for (int step = 0; step < 10 * cycles; step++) begin
-+      entry_access(address, expected, step * 1000 + 500, answer_cycles);
++      entry_access(write, address, data, expected, expected_error, step * 1000 + 500, answer_cycles);
 +    end
 +    held = apb_entry_held - held;
 +    answers = apb_entry_answers - answers;
 +    outputs = apb_entry_outputs - outputs;
-+    $display("apb_entry: 0x%03h, %0d falls, %0d answered at the next edge, %0d held, %0d answered and %0d with an output set in reset",
-+             address, 10 * cycles, apb_entry_first - first, held, answers, outputs);
-+    if (answers != 0 || outputs != 0) begin
-+      report_error($sformatf("reads of 0x%03h: %0d answered and %0d cycles with an output set while the APB side was in reset",
-+                             address, answers, outputs));
++    errors = apb_entry_errors - errors;
++    $display("apb_entry: %s of 0x%03h, %0d falls, %0d answered at the next edge, %0d held, %0d answered, %0d with an output set and %0d with pslverr in reset",
++             kind, address, 10 * cycles, apb_entry_first - first, held, answers, outputs, errors);
++    if (answers != 0 || outputs != 0 || errors != 0) begin
++      report_error($sformatf("%ss of 0x%03h: %0d answered, %0d cycles with an output set and %0d with pslverr while the APB side was in reset",
++                             kind, address, answers, outputs, errors));
 +    end
 +    if (held == 0) begin
-+      report_error($sformatf("stimulus: no read of 0x%03h held while the APB side was in reset", address));
++      report_error($sformatf("stimulus: no access to 0x%03h held while the APB side was in reset", address));
 +    end
 +  endtask
 +
 +  // The APB reset swept across a STATUS read, then across a core register
-+  // read as long as an undisturbed one takes
++  // read and a refused write as long as undisturbed ones take, and last
++  // across a read refused at once while the core is held in reset
 +  task automatic test_apb_entry(bit fresh);
 +    int answer_cycles;
 +
@@ -382,13 +396,30 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
 +    apb_entry_held = 0;
 +    apb_entry_answers = 0;
 +    apb_entry_outputs = 0;
++    apb_entry_errors = 0;
 +    apb_entry_watch = 1'b1;
-+    entry_sweep(ADDR_STATUS, 32'h3, 4);
-+    entry_access(ADDR_SEED_LENGTH, model_seeds.length, -1, answer_cycles);
-+    entry_sweep(ADDR_SEED_LENGTH, model_seeds.length, answer_cycles + 1);
++    entry_sweep(1'b0, ADDR_STATUS, 32'h0, 32'h3, 1'b0, 4);
++    entry_access(1'b0, ADDR_SEED_LENGTH, 32'h0, model_seeds.length, 1'b0, -1, answer_cycles);
++    entry_sweep(1'b0, ADDR_SEED_LENGTH, 32'h0, model_seeds.length, 1'b0, answer_cycles + 1);
++
++    // Refused by the core for its value
++    entry_access(1'b1, ADDR_WINDOW, 32'd15, 32'h0, 1'b1, -1, answer_cycles);
++    entry_sweep(1'b1, ADDR_WINDOW, 32'd15, 32'h0, 1'b1, answer_cycles + 1);
++    read_expect(ADDR_WINDOW);
++
++    // Refused at once. The test releases the core itself, so the count given
++    // here only has to outlast the sweep.
++    core_reset(1_000_000);
++    wait_apb(int'(RELEASE_EDGES) + 1);
++    entry_access(1'b0, ADDR_SEED_LENGTH, 32'h0, 32'h0, 1'b1, -1, answer_cycles);
++    entry_sweep(1'b0, ADDR_SEED_LENGTH, 32'h0, 32'h0, 1'b1, answer_cycles + 1);
++    end_core_reset();
 +    apb_entry_watch = 1'b0;
 +
-+    $display("apb_entry: %0d accesses answered while the APB side was in reset", apb_entry_answers);
++    $display("apb_entry: %0d accesses answered and %0d cycles with pslverr while the APB side was in reset",
++             apb_entry_answers, apb_entry_errors);
++    wait_run();
++    wait_status_ready();
 +    drain();
 +    read_all_registers();
 +    check_irq();
@@ -398,7 +429,7 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
    // Test: vectors
    // ==========================================================================
  
-@@ -4285,6 +4536,43 @@
+@@ -4285,6 +4567,43 @@
      end
    end
  
@@ -442,7 +473,7 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -4313,6 +4601,9 @@
+@@ -4313,6 +4632,9 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
@@ -452,18 +483,21 @@ diff -ru a/tb/tad_tb.sv b/tb/tad_tb.sv
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
-@@ -4338,6 +4629,10 @@
+@@ -4336,8 +4658,13 @@
+       "vectors": limit_us = 90;
+       "bridge_resets": limit_us = 150;
        "holdoff":       limit_us = 120;
++      "apb_entry":     limit_us = 70;
        default:   limit_us = 40;
      endcase
 +    case (then_name)
 +      "core_entry": limit_us += 10;
-+      "apb_entry":  limit_us += 50;
++      "apb_entry":  limit_us += 70;
 +    endcase
      fork
        begin
          #(limit_us * 1us);
-@@ -4347,14 +4642,23 @@
+@@ -4347,14 +4674,23 @@
        end
      join_none
  

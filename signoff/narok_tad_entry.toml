@@ -38,6 +38,12 @@ sdc  = ["flow/narok_tad_shift.sdc", "flow/macro_checks.sdc"]
 # Targets of release 1.4
 # ----------------------------------------------------------------------------
 
+# Twice the ECO's own estimate of 50 cells (specification section 20.3):
+# 35 AND gates, three reset taps and up to 12 repair cells
+[[goal]]
+figure = "cells_added"
+max    = 100
+
 [[goal]]
 figure = "cells_moved"
 max    = 0

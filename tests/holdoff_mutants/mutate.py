@@ -162,7 +162,9 @@ def main():
     (work / "table.json").write_text(json.dumps(table, indent=1) + "\n")
     if survivors:
         sys.exit(f"MUTANTS FAIL not killed: {' '.join(survivors)}")
-    print(f"MUTANTS PASS {len(table)} mutants, every one killed but the equivalent one")
+    equivalent = [row["mutant"] for row in table if row["mutant"] in EQUIVALENT]
+    print(f"MUTANTS PASS {len(table)} mutants, every one killed"
+          + (f" but the equivalent {' '.join(equivalent)}" if equivalent else ""))
 
 
 if __name__ == "__main__":
