@@ -932,6 +932,11 @@ holdoff-picture: holdoff-finish
 	klayout -zz -rd def_file=$(HOLDOFF_RESULTS)/6_final.def -rd start_def=$(TREE_RESULTS)/6_final.def \
 	  -rd png_file=$(WORK_HOME)/holdoff_final.png -rd width_px=640 -r scripts/placement_picture.py
 
+# Release 1.4's final cells over the die L, the ECO's cells marked
+entry-picture: entry-finish
+	klayout -zz -rd def_file=$(ENTRY_RESULTS)/6_final.def -rd start_def=$(HOLDOFF_RESULTS)/6_final.def \
+	  -rd png_file=$(WORK_HOME)/entry_final.png -rd width_px=640 -r scripts/placement_picture.py
+
 # Static drop maps of the last whole sign-off run
 drop-map:
 	python3 scripts/drop_map.py build/signoff/full/ir/VDD.voltage.csv $(WORK_HOME)/ir_vdd.png --supply 0.7

@@ -85,8 +85,8 @@ Target                     Work
 =========================  =====================================================
 
 
-4 Stages of release 1.3
-=======================
+4 Stages of releases 1.3 and 1.4
+=================================
 
 4.1 Targets
 -----------
@@ -176,6 +176,48 @@ changed its width or moved. The added cells' nets are routed again with the
 same steering and attempts as the edit, and the fillers are put back.
 
 
+4.4 Release 1.4
+---------------
+
+Release 1.4 holds ``desc_ready`` and the APB answer low while their domain
+is in reset, as an ECO on the final database of release 1.3 in the flow
+variant ``entry`` (``flow/entry/``). Its patch ``eco/reset_entry.patch``
+goes on top of release 1.3's. Both of its modes read
+``flow/macro_checks.sdc`` after the mode SDC, which derates the register
+files' setup and hold checks by 10%. The function and the cell estimate are
+given in the Narok-TAD Specification, section 20. The stages are given in
+the following table.
+
+============================  ==================================================
+Target                        Work
+============================  ==================================================
+``entry-source``              Copy in ``build/entry/source`` with both patches
+                              and its design description
+``entry-synth``               Synthesis of that copy, which sign-off proves the
+                              ECO against
+``entry-edit``                ``eco/reset_entry.tcl`` on release 1.3's final
+                              database and SDC, with the check derate added,
+                              then an extraction in a session of its own
+``entry-repair``              ``eco/entry_repair.tcl``, timing repair and
+                              fillers, as in section 4.3
+``entry-finish``              Fill, extraction, final report and GDS
+``entry-views``               Hand-off views in ``build/handoff_entry/``, from
+                              mode SDCs with the check derate
+                              (``build/entry/sdc/``)
+``entry-views-readback``      Read-back of those views (section 5.2)
+``signoff-entry``             Sign-off of the ECO's database (section 6.2)
+``entry-mutants``             Five mutants of the reset gates on the patched
+                              bench, each of which must fail a test
+============================  ==================================================
+
+``eco/reset_entry.tcl`` adds an AND2 between each of the 35 registers and
+its output buffer, next to the buffer. ``desc_ready``'s gate reads the
+net of the core's reset tree whose driver stands nearest. The 34 gates of
+the APB answer read the APB side's reset through three BUFx4f taps, one for
+each group of up to 12 neighbouring pins. Placement and route follow
+section 4.2.
+
+
 5 Hand-off views
 ================
 
@@ -192,6 +234,7 @@ Release        Target                    Folder
 1.1            ``make eco-views``        ``build/handoff_eco/``
 1.2            ``make tree-views``       ``build/handoff_tree/``
 1.3            ``make holdoff-views``    ``build/handoff_holdoff/``
+1.4            ``make entry-views``      ``build/handoff_entry/``
 =============  ========================  ==================================
 
 Each folder holds the files given in the following table.
@@ -224,7 +267,8 @@ each view is made and why.
 -------------
 
 ``make views-readback`` (release 1.0), ``make eco-views-readback``, ``make
-tree-views-readback`` and ``make holdoff-views-readback`` read the views of
+tree-views-readback``, ``make holdoff-views-readback`` and ``make
+entry-views-readback`` read the views of
 their release back into fresh sessions. They time each Liberty view against
 the flat block, read each SPEF onto the netlist, and hold each plain SDC to
 sign-off's reference registers and budgets. ``make readback-cases`` shows
@@ -243,7 +287,9 @@ the flow through detailed placement, the floorplan and scan target check
 (``scripts/check_floorplan.tcl``), the Vt mix, the function group of
 sign-off (``signoff run signoff/narok_tad.toml --only
 lock,design,bench,coverage,mutants``, coverage and mutants included) and
-``signoff run --early`` on the placed database.
+``signoff run --early`` on the placed database. It also writes release
+1.4's patched copy and runs its four-state reset simulation and the same
+function group with ``narok_tad_entry.toml``.
 
 One mutant survives. Inverting one bit of lane 1's bin relabels that lane's
 bins consistently, and since entropy does not depend on bin labels no port
@@ -283,6 +329,7 @@ Release  Configuration                   Own checks
                                          and the read-back of its views
 1.3      ``narok_tad_holdoff.toml``      As release 1.2, the reset simulation on the
                                          patched copy, and the read-back of its views
+1.4      ``narok_tad_entry.toml``        As release 1.3, on release 1.4's copy
 =======  ==============================  =============================================
 
 A release target that three attempts missed stands in ``signoff/pending``
@@ -299,13 +346,12 @@ is committed.
 6.3 Whole builds
 ----------------
 
-``make signoff`` builds release 1.2 and the ECO of release 1.3 on it and
-signs both off, one after the other, because in record 2.32 of the
-Narok-TAD Run Log a run beside another sign-off lost its ECO stage to the
-out-of-memory killer. It runs release 1.0's stages up to placement, the
-stages of section 3 to GDS and views, the sign-off of section 6.2 with
-``narok_tad_tree.toml``, then the stages of section 4 and the sign-off with
-``narok_tad_holdoff.toml``. It fails when either fails.
+``make signoff`` builds and signs off release 1.4. It runs release 1.0's
+stages up to placement, the stages of section 3 to GDS, the stages of
+section 4 to release 1.3's GDS, then the stages of section 4.4 and the
+sign-off of section 6.2 with ``narok_tad_entry.toml``. ``make
+signoff-tree`` and ``make signoff-holdoff`` sign off releases 1.2 and 1.3
+as before.
 
 ``make signoff-1.1`` builds and signs off release 1.1 as before. It runs
 every stage of release 1.0 to GDS and its views, the output driver ECO on

@@ -913,13 +913,13 @@ routes into it.
 ------------------
 
 The budgets below are at SS with 27 ps of setup uncertainty and a 5% derate,
-and 10% on the macros' delays and on their setup and hold checks, because
-they have only a typical view. The estimates were made
-before synthesis and are to be replaced by placed figures. A
-register-to-register path has 862 ps. A path that ends at a macro input has 772
-ps, because the macro needs 50 ps of setup and its clock arrives about 40 ps
-early. A path that starts at a macro output gains those 40 ps. Figures that
-rest on the typical-only view of the macros are marked.
+and 10% on the macros' delays and on their setup and hold checks, because they
+have only a typical view. The estimates were made before synthesis and are to
+be replaced by placed figures. A register-to-register path has 862 ps. A path
+that ends at a macro input has 767 ps, because the macro needs 55 ps of setup
+with the derate and its clock arrives about 40 ps early. A path that starts at
+a macro output gains those 40 ps. Figures that rest on the typical-only view of
+the macros are marked.
 
 ===========  ==========================================  ===============  ===========  ===========
 Stage        Path                                        Estimate (ps)    Budget (ps)  Margin (ps)
@@ -928,12 +928,12 @@ I            ``desc_*`` pin to I register, 400 ps        flops at pins    462   
              outside
 H1           Hash fold, 144 to 32 bits, and seed         300              862          562
 H2           Three S-box rounds                          not estimated    862          not estimated
-D            H2 register to macro read address           not estimated    772 (macro)  not estimated
+D            H2 register to macro read address           not estimated    767 (macro)  not estimated
 R            Macro read to R register                    240 + 80 wire    902 (macro)  582 (macro)
-U            Count loop, also to the macro write pins    430              772 (macro)  342 (macro)
+U            Count loop, also to the macro write pins    430              767 (macro)  337 (macro)
 U            N loop                                      350              862          512
 E1 to E3     Table lookups and interpolations            not estimated    862          not estimated
-A            S loop, also to the macro write pins        550              772 (macro)  222 (macro)
+A            S loop, also to the macro write pins        550              767 (macro)  217 (macro)
 M1, M2       N x log2 N, 16 x 17 bits, two stages        600 each         862          262
 C1, C2       T and compare                               not estimated    862          not estimated
 V            V register to ``verdict_*`` pin, 445 ps     flops at pins    417          not estimated

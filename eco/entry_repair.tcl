@@ -230,6 +230,25 @@ foreach obstruction $steering {
   odb::dbObstruction_destroy $obstruction
 }
 
+# The incremental global route also takes the wires of every net on a cell
+# whose flavour the repair swapped, so those nets are routed again too. In
+# E18's first finish five such nets, on three swapped start cells, were left
+# without wires.
+proc unwired_nets {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+foreach net [unwired_nets] {
+  dict set rerouted [$net getName] $net
+}
+puts "Nets to route after the repair: [dict size $rerouted]"
+
 if {[dict size $rerouted]} {
   set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
   set attempts 3
@@ -285,6 +304,11 @@ if {[dict size $rerouted]} {
     }
     puts "Repair route attempt $attempt ended ([expr {$failed ? $message : "markers"}]), $cleared nets routed again"
   }
+}
+
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+  utl::error FLW 1024 "[llength $unwired] nets without wires after the repair, first [[lindex $unwired 0] getName]"
 }
 
 # ============================================================================

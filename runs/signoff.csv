@@ -35,6 +35,25 @@ narok_tad-eco,setup_slack_ns,0.011137
 narok_tad-eco,synth_cells,39276
 narok_tad-eco,timed_endpoints,30935
 narok_tad-eco,wire_length_um,223914
+narok_tad-entry,bench_accepted,10300
+narok_tad-entry,bench_cycles,10560
+narok_tad-entry,bench_latency_cycles,14
+narok_tad-entry,bench_windows_closed,65
+narok_tad-entry,cell_area_um2,6089.45
+narok_tad-entry,core_area_um2,19166.3
+narok_tad-entry,descriptor_rate,1
+narok_tad-entry,die_area_um2,20407.3
+narok_tad-entry,excepted_endpoints,336
+narok_tad-entry,exceptions,17
+narok_tad-entry,hold_slack_ns,0.003896
+narok_tad-entry,max_delays_ns,10.889
+narok_tad-entry,period_ns,0.889
+narok_tad-entry,power_mw,99.5246
+narok_tad-entry,power_outside_macros_mw,19.8155
+narok_tad-entry,setup_slack_ns,0.011019
+narok_tad-entry,synth_cells,39418
+narok_tad-entry,timed_endpoints,31049
+narok_tad-entry,wire_length_um,226832
 narok_tad-holdoff,bench_accepted,10300
 narok_tad-holdoff,bench_cycles,10560
 narok_tad-holdoff,bench_latency_cycles,14
