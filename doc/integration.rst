@@ -16,8 +16,8 @@ that changed with release 1.2. The sections after it give release 1.1, the
 database of ECO run E12 (release 1.0 with a driver placed at 19 outputs),
 signed off in run S9 with the read-back R2; they hold for release 1.2
 unless section 0 says otherwise. Section 12 gives the changes of release
-1.3, which is not yet signed off. The README states whether the delivered
-database is signed off.
+1.3. The README states whether the delivered database is signed off. Section 13 gives the changes of release 1.4, the
+release to integrate.
 
 
 0 Release 1.2
@@ -825,3 +825,52 @@ Macro clock lead over its registers  17.7 to 56.5 ps     36.7 to 56.6 ps
 
 The earliest registers of release 1.3 are the 16 MIN_N flops, which are
 written by software only. The views of release 1.3 have not been read back.
+
+
+13 Release 1.4
+==============
+
+13.1 Reset entry
+----------------
+
+Release 1.4 holds ``desc_ready`` low in every cycle in which the core's
+synchronised reset is asserted, and ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` low in every cycle in which the APB side's is asserted
+(Narok-TAD Interface Specification, sections 3, 9.2 and 9.3). Up to release
+1.3 these outputs fall only at the edge after the synchronised reset
+asserts, so one descriptor can be transferred, or one access answered, at
+that edge while the domain is in reset. Each output is now its register
+ANDed with the domain's synchronised reset. The register map and every
+other port are those of release 1.3.
+
+13.2 Layout and timing
+----------------------
+
+Release 1.4 is an ECO on the database of release 1.3 (run E17), whose
+sign-off configuration keeps the ports, pins, pin order, outline and
+placement of that database (Narok-TAD Specification, section 20.3). It adds
+38 combinational cells and no register, so the scan chains and the clock
+tree are those of release 1.3. Its views are written to
+``build/handoff_entry/`` by ``make entry-views``, with the file names of
+section 11. Both mode SDCs of the hand-off carry the register files'
+check derate of ``flow/macro_checks.sdc``.
+
+The clock-to-output of the gated ports grows, as the following table gives
+for the block at SS, from the read-back of release 1.3's views (run S18)
+and of release 1.4's (run S19). The late figure of ``apb_prdata`` now
+comes through the APB side's reset synchroniser.
+
+======================  ==========  =====================  =====================
+Port                    Figure      Release 1.3 (ps)       Release 1.4 (ps)
+======================  ==========  =====================  =====================
+``desc_ready``          early       576.1                  606.7
+``desc_ready``          late        642.8                  661.3
+``apb_prdata[0]``       early       227.7                  253.3
+``apb_prdata[0]``       late        238.7                  385.4
+======================  ==========  =====================  =====================
+
+The mean core_clk arrival at the registers is 274.9 ps at SS and 164.7 ps
+at FF, as in release 1.3, and the clock tree check reads 260.9 to 328.8 ps
+of insertion with 67.9 ps of skew at SS and a macro clock lead of 36.5 to
+56.8 ps (S19).
+

@@ -315,7 +315,8 @@ zero.
 ---------------------
 
 The ingress holds the registered ready (``ready_q``, which drives
-``desc_ready``), a stall count, a 2-bit bubble phase and the configuration
+``desc_ready`` through an AND with the synchronised reset, section 20.1), a
+stall count, a 2-bit bubble phase and the configuration
 wait count. In the cycle in which the U register of lane 0 shows a close, the
 stall count grows by four. ``ready_q`` for the next cycle is high only when
 initialisation is done, the next stall count is zero and no forced
@@ -1411,4 +1412,13 @@ with no start cell moved or removed. The ECO has its own sign-off
 configuration, ``signoff/narok_tad_entry.toml``, with the locked limits and
 a ``[frozen]`` table that keeps the ports, pins, pin order, outline and
 placement of release 1.3's final database.
+
+The cells of the ECO on E17's layout are shown in the following figure,
+drawn from the final database of run E18 by ``make entry-picture``, which
+marks in yellow every cell that release 1.3's final database lacks (38).
+
+.. figure:: figures/narok_tad_entry_final.png
+
+   Release 1.4, run E18: the ECO's cells in yellow over release 1.3's
+   layout, coloured by block.
 

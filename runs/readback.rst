@@ -2,8 +2,9 @@
 Narok-TAD View Read-back
 =========================
 
-R3 is the read-back of the views of release 1.2 and is recorded in section
-0. R2 is the read-back of the views of release 1.1, written by
+R5 is the read-back of the views of release 1.4 and R4 that of release
+1.3, both recorded in section 0.1. R3 is the read-back of the views of
+release 1.2 and is recorded in section 0. R2 is the read-back of the views of release 1.1, written by
 ``make eco-views`` from the database of ECO run E12 into
 ``build/handoff_eco/``. ``make eco-views-readback`` read them back against
 that database and its sign-off run S9, with nothing rebuilt, as part of
@@ -17,8 +18,8 @@ section 4. It found the cause of the missing scan-port figures of mode
 were mended before E12's views were written.
 
 
-0 Release 1.2 views, R3
-=======================
+0 Releases 1.2 to 1.4, R3 to R5
+===============================
 
 R3 read back the views of release 1.2, written by ``make tree-views`` from
 the database of run E14 into ``build/handoff_tree/``, against that database
@@ -59,6 +60,41 @@ driver instance of the same index, and ends an escaped net name with a
 space. On release 1.1's netlist it joins the same three nets as before
 (``apb_prdata[11]``, ``[15]`` and ``[16]``); the read-back cases were not
 run again on release 1.1's views after that change.
+
+
+0.1 Releases 1.3 and 1.4, R4 and R5
+-----------------------------------
+
+R4 read back the views of release 1.3, written by ``make holdoff-views``
+from the rebuilt database E17 on the clean clone of run S18, against that
+database and S18's sign-off of it, as part of ``make signoff-holdoff``. R5
+read back the views of release 1.4, written by ``make entry-views`` from
+the database of run E18 with both mode SDCs carrying the register files'
+check derate, against that database and its sign-off run S19, as part of
+``make signoff-entry``. Every check of both passed. The figures are given
+in the following table.
+
+==================================  ===========================  ===========================
+Check                               R4, release 1.3              R5, release 1.4
+==================================  ===========================  ===========================
+Pins                                436                          436
+Instances linked, macros            40,019, 9                    40,057, 9
+Nets compared by driver             40,958, 0 differing          40,996, 0 differing
+Liberty, four views                 364 setup, 364 hold and 62   364 setup, 364 hold and 62
+                                    late figures each, largest   late figures each, largest
+                                    difference 0.683 ps          difference 0.683 ps
+SPEF, both corners                  40,956 nets annotated        40,994 nets annotated
+Resolved SDC, four files            1,720 budgets each, none     1,720 budgets each, none
+                                    beyond 2 ps                  beyond 2 ps
+Mean core_clk arrival, SS and FF    236.6 and 149.6 ps           236.5 and 149.6 ps
+==================================  ===========================  ===========================
+
+The largest Liberty difference is at ``verdict_group[1]``'s late
+clock-to-output in both. In release 1.4 the views' optimism over sign-off
+is largest on ``apb_prdata[14]``'s early clock-to-output (153.8 ps at SS),
+which now passes the APB side's reset synchroniser, and on ``desc_ready``'s
+late clock-to-output (33.2 ps at SS). ``make readback-cases`` was not run on
+either release's views.
 
 
 1 What was run
