@@ -83,7 +83,7 @@ typical 50 ps, and in release 1.4 they are 55 ps.
 | Target | Specification | Release 1.2, E14 | Release 1.3, E17 | Release 1.4, E18 |
 |---|---|---|---|---|
 | core_clk setup at SS | 889 ps, slack >= 0 | +10.10 ps (func), +7.39 ns (shift) | +14.01 ps (func), +7.38 ns (shift) | +11.02 ps (func, an estimate: the S loop into a macro), +7.38 ns (shift) |
-| Setup at FF | slack >= 0 | +251 ps (func), +7.70 ns (shift) | +247 ps (func) | +203.5 ps (func), +7.70 ns (shift) |
+| Setup at FF | slack >= 0 | +251 ps (func), +7.70 ns (shift) | +247 ps (func) | +203.5 ps (func, `desc_ready` from the core's reset synchroniser), +7.70 ns (shift) |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +9.49 ps, both modes | +3.90 ps, both modes | +3.90 ps, both modes |
 | Setup and hold checks at the macros' pins | 10% derate on the typical view | delays derated, checks 50 ps | delays derated, checks 50 ps | delays and checks derated, checks 55 ps |
 | Clock network power at the bench's workload | from release 1.2: <= 7.0 mW | 6.26 mW | 6.26 mW | 6.26 mW |
@@ -217,10 +217,9 @@ flow through detailed placement with the floorplan and scan target check,
 the Vt mix, the function group of sign-off with coverage and mutants, and
 `signoff run --early` on the placed database. It then writes release 1.4's
 patched copy and runs its four-state reset simulation and the same function
-group on it with `signoff/narok_tad_entry.toml` (3 minutes here). On a
-clean clone of commit bc2f373 with an empty build folder and an empty HOME,
-`.ci/run` passed in 15 minutes at 8 threads, before the patched copy was
-added.
+group on it with `signoff/narok_tad_entry.toml`. On a clean clone of
+commit 189a727 with an empty build folder and an empty HOME, `.ci/run`
+passed in 893 s at 8 threads, the patched copy's part included.
 
 The whole build and sign-off is:
 
